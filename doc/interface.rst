@@ -99,8 +99,7 @@ model gives. Every index below 2^49 has a word.
 
 - the core is out of reset,
 - RUN is set (as seen by the core, after its synchronizer),
-- no index was accepted at the last 7 edges,
-- the holding register of the lane that takes the next index is empty.
+- no index was accepted at the last 7 edges.
 
 Indices go to lanes 0 to 7 in turn, starting with lane 0 after a core reset.
 With a steady ``idx_valid`` the block accepts one index every 8 cycles and
@@ -238,7 +237,8 @@ STATUS bits:
 - CORE_RESET is 1 while the core is in reset, as seen through a synchronizer.
   It reads 1 from power-up until the first core reset has ended.
 - WRITE_ERROR is set by a refused commit or by a commit that the core found
-  not idle. It stays set until a write of 1 to STATUS bit 3.
+  not idle. It stays set until a write of 1 to STATUS bit 3. When that write
+  and a new error meet at one edge, the error wins and the bit stays set.
 
 Table load
 ----------
@@ -309,7 +309,8 @@ counts.
 Resets
 ------
 
-``rst_n`` is asynchronous. Let e0 be the first ``clk`` edge that samples it
+``rst_n`` is asynchronous and must stay low for at least 20 ns, so that a
+counter copy under way on the ring side is never torn. Let e0 be the first ``clk`` edge that samples it
 low. ``idx_ready`` is low from edge e1. From edge e2 the core is in reset:
 every core register takes its reset value at e2 and at each later edge while
 the reset lasts, ``amp_valid`` is low from e2, and indices accepted at e0 and

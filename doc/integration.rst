@@ -1,0 +1,246 @@
+Integration of dm_top
+=====================
+
+``dm_top`` is delivered as a hard macro, and the DSP top places 64 instances
+of it for 512 amplitudes a clock. This note gives what the top must provide
+and what it can expect from each instance. Port behaviour and the register map
+are in *Interface of dm_top*, and the floorplan and budgets behind the figures
+below are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 18 12 22
+
+   * - interface
+     - ports
+     - edge
+     - clock
+     - left outside the block (func)
+   * - index
+     - ``idx_valid``, ``idx_ready``, ``idx_data[48:0]``
+     - west, below the SRAM row
+     - ``clk``
+     - 376 ps in and out
+   * - amplitudes
+     - ``amp_valid``, ``amp_start``, ``amp_data[7:0]``
+     - east, below the keep-out
+     - ``clk``
+     - 423 ps out
+   * - ring
+     - ``ring_in_valid``, ``ring_in_data[47:0]``, ``ring_out_valid``,
+       ``ring_out_data[47:0]``, ``ring_rst_n``
+     - south
+     - ``ring_clk``
+     - 2.5 ns in and out
+   * - clocks and reset
+     - ``clk``, ``ring_clk``, ``rst_n``
+     - south
+     -
+     - ``rst_n`` asynchronous
+   * - scan
+     - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - south
+     - both
+     - 40% of the 10 ns shift period
+   * - supply
+     - ``VDD``, ``VSS``
+     - M7 straps
+     -
+     -
+
+Pin positions are those of the LEF. The amplitude pins face the FEC encoder
+and symbol mapper, which abut the east edge.
+
+The ring is a daisy chain. ``ring_out_*`` of one instance drives ``ring_in_*``
+of the next, and the hop count of a flit counts instances from the ring
+master, the first instance being hop 0. The 2.5 ns budgets on the two sides of
+a link add up to the whole ring period and leave nothing for the wire between
+the instances or for the ``ring_clk`` skew between them. The top must
+therefore time each link from the Liberty views, which give the block's own
+delays, and not from the budgets.
+
+Clocks
+------
+
+``clk`` runs at 1.0625 GHz (0.941 ns) and ``ring_clk`` at 200 MHz (5 ns). The
+two are asynchronous, and every crossing between them is synchronized inside
+the block, so the top need not relate them. In scan shift both run at 10 ns.
+The commit spacing of a table load holds only while ``clk`` runs at its full
+rate, so tables must be loaded with ``clk`` running at 0.941 ns.
+
+*To be measured:* the clock insertion delay of ``clk`` and ``ring_clk`` at SS
+and FF, as given by the Liberty views.
+
+Resets and start
+----------------
+
+Both resets are synchronous inside the block, so both clocks must run while
+their resets are low.
+
+- ``rst_n`` is asynchronous and can come from any source. Hold it low for at
+  least three ``clk`` cycles, so that its synchronizer samples it low cleanly
+  at least once. Instances can leave reset a cycle apart.
+- ``ring_rst_n`` is synchronous to ``ring_clk``. Drive it from one
+  ``ring_clk`` register and time it to every instance like a ring input, so
+  that all instances of the chain sample the same level at the same edge. An
+  instance that leaves reset an edge late drops a flit.
+
+The index source must follow the start rule of *Interface of dm_top*, section
+"Starting several instances together", for all 64 instances. Without it the
+amplitude streams of the instances stay misaligned, since the amplitude port
+has no ready.
+
+The bring-up order is: both resets with both clocks running, release, table
+load, then RUN and the first indices by the start rule.
+
+Table load
+----------
+
+All instances are loaded at once with broadcast writes (kind 2), which every
+instance executes and passes on. The table image is the one that the reference
+model writes.
+
+#. Lower ``idx_valid`` on every instance and broadcast CTRL = 0.
+#. Read STATUS of every instance (kind 1, hop = instance number) until each
+   shows IDLE = 1 and CORE_RESET = 0.
+#. Broadcast STATUS = 0x8 to clear WRITE_ERROR, then TABLE_ADDR = 0.
+#. For each of the 256 words, broadcast TABLE_DATA0 to TABLE_DATA3 with its
+   four 32-bit parts, then TABLE_WRITE. Keep TABLE_WRITE flits at least 8
+   ring cycles apart, for example five flits on consecutive cycles and three
+   idle cycles.
+#. Read STATUS and TABLE_ADDR of every instance. WRITE_ERROR must be 0, and
+   TABLE_ADDR must be back at 0 after 256 accepted commits.
+#. Broadcast CTRL = 1 and start the index streams by the start rule.
+
+The load itself takes 256 x 8 ring cycles, about 10.2 us. Broadcast flits come
+back to the master unchanged after the last instance, and a read returns as
+kind 3 with the data filled in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 8 12 16 22
+
+   * - flit
+     - kind
+     - hop
+     - register
+     - data
+     - 48-bit value
+   * - clear RUN
+     - 2
+     - 0
+     - 0x01
+     - 0
+     - ``0x8001_0000_0000``
+   * - clear WRITE_ERROR
+     - 2
+     - 0
+     - 0x02
+     - 0x8
+     - ``0x8002_0000_0008``
+   * - table address 0
+     - 2
+     - 0
+     - 0x03
+     - 0
+     - ``0x8003_0000_0000``
+   * - table data, part k
+     - 2
+     - 0
+     - 0x04 + k
+     - bits [32k+31:32k]
+     - ``0x800R_DDDD_DDDD``, R = 4 + k
+   * - commit
+     - 2
+     - 0
+     - 0x08
+     - any
+     - ``0x8008_0000_0000``
+   * - read STATUS of instance i
+     - 1
+     - i
+     - 0x02
+     - 0
+     - ``0xHH02_0000_0000``, HH = 0x40 + i
+   * - set RUN
+     - 2
+     - 0
+     - 0x01
+     - 1
+     - ``0x8001_0000_0001``
+
+Power
+-----
+
+The block's supply pins are vertical straps on M7. It has no wire on M8 or M9,
+which carry the top's power and can run over the whole block. The block's IR
+analysis takes its supply at the points where the top's horizontal M8 straps
+cross the M7 straps, every 20 um along each strap, so the top's M8 grid must
+cross every M7 strap at that pitch or finer, with vias at each crossing.
+
+Static drop adds up over the levels. This block takes 3% per rail, counted
+from its M7 pins with 3 mW for each SRAM at full-rate reads. The top's own
+drop, from the bumps down to the block's M7 pins, must stay within the chip's
+budget less that 3%.
+
+*To be measured:* the power of one instance in the workload run and its drop on
+VDD and VSS. The eight SRAMs alone draw 24 mW an instance, about 1.5 W over
+the 64 instances.
+
+Keep-out
+--------
+
+The northeast corner of each instance, one fifth of its width by one third of
+its height, is kept free for the top. The DSP's sensor grid places a thermal
+diode and a process monitor there, beside every instance, and the top routes
+to them on any layer. The block has no cell, pin or wire on M1 to M7 in it,
+and its power straps stop at its edge. The abstract must show the keep-out
+free of obstructions on M1 to M7. *To be measured:* the keep-out's size, which
+follows from the outline fixed at RTL freeze.
+
+Scan
+----
+
+Each instance has nine chains. Chains 0 to 7 shift on ``clk`` and chain 8 on
+``ring_clk``. The top connects ``scan_in`` and ``scan_out`` to its test
+controller, holds ``scan_en`` at 0 in functional mode, and in shift holds
+``scan_en`` at 1 and both resets at 1 with both clocks at 10 ns. *To be
+measured:* the length of each chain.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - view
+     - content
+     - corners or modes
+   * - GDS
+     - routed layout of ``dm_top``
+     -
+   * - LEF
+     - abstract with outline, keep-out, pins, obstructions and the M7 supply
+       pins
+     -
+   * - Liberty
+     - timing and power model of the block
+     - SS and FF
+   * - netlist
+     - final Verilog with scan, after leakage recovery
+     -
+   * - SPEF
+     - extracted parasitics
+     - SS and FF
+   * - SDC
+     - constraints of the block
+     - ``func`` and ``shift``
+
+The paths of these views come from ``make`` targets, which the README names.
+Timing through the SRAMs rests on their typical-only model with a 10% derate,
+so it is an estimate in every view. Until the block signs off, the views come
+from the best routed database, and the README states what is still open.
