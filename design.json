@@ -26,9 +26,22 @@
     "files": ["tb/dm_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 3,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +verilator+error+limit+100",
+      "+test=gaps +seed=1 +verilator+error+limit+100",
+      "+test=gaps +seed=2 +verilator+error+limit+100",
+      "+test=edges +verilator+error+limit+100",
+      "+test=reload +verilator+error+limit+100",
+      "+test=ring +verilator+error+limit+100",
+      "+test=core_reset +verilator+error+limit+100",
+      "+test=ring_reset +verilator+error+limit+100",
+      "+test=spacing +verilator+error+limit+100",
+      "+test=reset_load +verilator+error+limit+100",
+      "+test=drain +verilator+error+limit+100",
+      "+test=write_running +verilator+error+limit+100"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/dm_model.py",

@@ -101,6 +101,10 @@ model gives. Every index below 2^49 has a word.
 - RUN is set (as seen by the core, after its synchronizer),
 - no index was accepted at the last 7 edges.
 
+A change of RUN reaches the core through a two-flop synchronizer, so
+``idx_ready`` follows a write of CTRL within three ``clk`` edges of the
+``ring_clk`` edge at which the register changes.
+
 Indices go to lanes 0 to 7 in turn, starting with lane 0 after a core reset.
 With a steady ``idx_valid`` the block accepts one index every 8 cycles and
 gives 8 amplitudes every cycle.
@@ -297,8 +301,9 @@ Outcomes where requests meet:
 Counters
 --------
 
-BLOCKS_IN counts accepted indices and BLOCKS_OUT counts blocks whose last beat
-has been put on the ports, both 32 bits wide, both cleared by a core reset. The
+BLOCKS_IN counts an index at the edge that accepts it, and BLOCKS_OUT counts a
+block at the edge that puts its last beat on the ports (A+263). Both are 32 bits
+wide, both cleared by a core reset. The
 ring side keeps a copy of both, which a handshake refreshes continuously. A
 read of either register returns values that the core's counters held at some
 ``clk`` edge at most 10 ring cycles (50 ns) before the read flit was accepted.
