@@ -301,7 +301,7 @@ Outcomes where requests meet:
 Counters
 --------
 
-BLOCKS_IN counts an index at the edge that accepts it, and BLOCKS_OUT counts a
+BLOCKS_IN counts an index at the edge after the one that accepts it (A+1), and BLOCKS_OUT counts a
 block at the edge that puts its last beat on the ports (A+263). Both are 32 bits
 wide, both cleared by a core reset. The
 ring side keeps a copy of both, which a handshake refreshes continuously. A

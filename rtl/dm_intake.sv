@@ -9,7 +9,6 @@ module dm_intake #(
   input  logic             idx_valid,
   input  logic [48:0]      idx_data,
   output logic             idx_ready,
-  output logic             accept,
   output logic [48:0]      block_index,
   output logic [LANES-1:0] dispatch,
   output logic             dispatch_valid
@@ -18,6 +17,7 @@ module dm_intake #(
   localparam int POINTER_WIDTH = $clog2(LANES);
 
   // HANDSHAKE
+  logic                     accept;
   logic [2:0]               spacing_count;    // edges left before the next acceptance
   logic [POINTER_WIDTH-1:0] lane_pointer;
 

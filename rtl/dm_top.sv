@@ -100,14 +100,15 @@ module dm_top #(
   );
 
   // COUNTERS
-  logic accept;
+  // Indices are counted from the registered dispatch, one edge after they are
+  // accepted, which keeps idx_valid off the counter's carry chain.
   logic emit;
 
   dm_counters u_counters (
     .clk               (clk),
     .core_reset        (core_reset),
     .run_core          (run_core),
-    .accept            (accept),
+    .accept            (dispatch_valid),
     .emit              (emit),
     .count_request     (count_request),
     .count_acknowledge (count_acknowledge),
@@ -132,7 +133,6 @@ module dm_top #(
     .idx_valid      (idx_valid),
     .idx_data       (idx_data),
     .idx_ready      (idx_ready),
-    .accept         (accept),
     .block_index    (block_index),
     .dispatch       (dispatch),
     .dispatch_valid (dispatch_valid)
