@@ -2,10 +2,13 @@ include = "signoff/dm_top.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "final"                # -D stage=place judges an earlier database of the flow
+
 [files]
 synth = "build/flow/synth/dm_top.synth.v"
-odb = "build/flow/final/dm_top.odb"
-gds = "build/flow/final/dm_top.gds"
+odb = "build/flow/$stage/dm_top.odb"
+gds = "build/flow/$stage/dm_top.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -17,6 +20,42 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first"]
+modes = ["func"]
+reason = "the asynchronous core reset enters the core only through the two flops of dm_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_counters.core_reset_flag"]
+modes = ["func"]
+reason = "CORE_RESET reaches the ring side through its own dm_sync, whose output clears the counter copies"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_slave.run", "u_ring_slave.table_request", "u_ring_slave.count_request", "u_counters.core_idle", "u_counters.count_acknowledge", "u_table_write.table_acknowledge"]
+reason = "single-bit levels (RUN, IDLE and the two four-phase handshakes), each through its own dm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_slave.table_address", "u_ring_slave.table_data"]
+to = ["u_table_write.table_write_address", "u_table_write.table_write_data"]
+reason = "the staged word is held from request to acknowledge, and the core captures it on the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_table_write.table_error"]
+to = ["u_ring_slave.write_error"]
+reason = "the core sets the error before it raises the acknowledge, and the ring side reads it only with the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.blocks_in_held", "u_counters.blocks_out_held"]
+to = ["u_ring_slave.blocks_in_copy", "u_ring_slave.blocks_out_copy"]
+reason = "the held counts change only at a rising acknowledge, and the ring side copies them through a clock gate opened by the synchronized acknowledge"
 
 [[inserted]]
 hold = { scan_en = 0 }
