@@ -99,25 +99,6 @@ module dm_top #(
     .table_write_data    (table_write_data)
   );
 
-  // COUNTERS
-  // Indices are counted from the registered dispatch, one edge after they are
-  // accepted, which keeps idx_valid off the counter's carry chain.
-  logic emit;
-
-  dm_counters u_counters (
-    .clk               (clk),
-    .core_reset        (core_reset),
-    .run_core          (run_core),
-    .accept            (dispatch_valid),
-    .emit              (emit),
-    .count_request     (count_request),
-    .count_acknowledge (count_acknowledge),
-    .blocks_in_held    (blocks_in_held),
-    .blocks_out_held   (blocks_out_held),
-    .core_reset_flag   (core_reset_flag),
-    .core_idle         (core_idle)
-  );
-
   // INTAKE
   logic [48:0]      block_index;
   logic [LANES-1:0] dispatch;
@@ -136,6 +117,25 @@ module dm_top #(
     .block_index    (block_index),
     .dispatch       (dispatch),
     .dispatch_valid (dispatch_valid)
+  );
+
+  // COUNTERS
+  // Indices are counted from the registered dispatch, one edge after they are
+  // accepted, which keeps idx_valid off the counter's carry chain.
+  logic emit;
+
+  dm_counters u_counters (
+    .clk               (clk),
+    .core_reset        (core_reset),
+    .run_core          (run_core),
+    .accept            (dispatch_valid),
+    .emit              (emit),
+    .count_request     (count_request),
+    .count_acknowledge (count_acknowledge),
+    .blocks_in_held    (blocks_in_held),
+    .blocks_out_held   (blocks_out_held),
+    .core_reset_flag   (core_reset_flag),
+    .core_idle         (core_idle)
   );
 
   // LANES
