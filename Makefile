@@ -92,6 +92,7 @@ $(BUILD)/place/timing_%.rpt: $(call digest,flow/report_timing.tcl constraints/%.
 $(BUILD)/place/dm_top.png: $(call digest,scripts/layout_picture.tcl $(BUILD)/place/dm_top.odb)
 	BUILD=$(BUILD) STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -gui scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
 	test -s $@
+	convert $@ -resize 800x400 -colors 64 $(BUILD)/place/dm_top_small.png
 
 .PHONY: flow synth scan floorplan pdn global_place place timing picture
 flow: timing picture

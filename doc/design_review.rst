@@ -14,8 +14,8 @@ the port budgets, the SRAM pin bands against the LEF, pins per edge, scan chain
 lengths and the SLVT share of the loop. IR drop was not judged, because the
 plan gives no strap widths. It is left to the sign-off IR check.
 
-The last column names the bench run, sign-off item or run record that covers
-each row, once it exists.
+The last column names the bench run (its ``+test`` argument), sign-off item or
+run record that covers each row.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ each row, once it exists.
        row changes.
      - floorplan check script on the placed design (channel width, keep-out,
        macro orientation), and the run record of the first placement
-     -
+     - scripts/check_floorplan.tcl (``make check_floorplan``), runs/r02
    * - DR2
      - With 9 or 10 lanes the 8-bit framer caps the output at 8 amplitudes a
        clock and the extra lanes idle. With 6 or 7 lanes the index spacing of
@@ -50,7 +50,7 @@ each row, once it exists.
        or cut.
      - specification, section Sizing, with the counts of the first synthesis
        and placement, and ``amplitudes_per_cycle`` of the workload run
-     -
+     - r01; ``test=workload``
    * - DR3
      - An SRAM clock 50 to 60 ps early at SS is only 27 to 33 ps early at FF.
        Against 63 ps of SRAM hold, a scan flop driving ``addr_in`` or
@@ -61,7 +61,7 @@ each row, once it exists.
        enable and write-data pins.
      - hold slack at the fast corner in mode ``func`` in sign-off, and the
        SRAM clock offset script at SS and FF
-     -
+     - not run yet (needs the clock tree)
    * - DR4
      - A table load sent at the ring's full rate puts a commit every 5 ring
        cycles (four data flits and the commit). The handshake holds BUSY for
@@ -74,7 +74,7 @@ each row, once it exists.
      - bench run loading the table with commits exactly 8 ring cycles apart
        (WRITE_ERROR stays clear), and bench run with one commit 7 cycles after
        the last (WRITE_ERROR set, TABLE_ADDR unchanged)
-     -
+     - every run; ``test=spacing``
    * - DR5
      - Clock gates opened only by writes or by occupancy give no edge during
        a reset, so a synchronous reset never acts. RUN survives a ring reset,
@@ -85,7 +85,7 @@ each row, once it exists.
      - bench run with a ring reset in mid-traffic and RUN set (RUN reads 0
        after it), gate-level runs from all ones and from random starts, and an
        index in the first cycle after a core reset
-     -
+     - ``test=ring_reset``, ``test=core_reset``, gatesim
    * - DR6
      - With ``ring_rst_n`` through a two-flop synchronizer, two flits are lost
        at release because the ring has no ready, and at assertion the slave
@@ -98,7 +98,7 @@ each row, once it exists.
      - bench runs with a ring reset in mid-traffic and a flit in the first
        cycle after it, and with a core reset in mid-traffic checked against
        the specified lags and an index in the first cycle after it
-     -
+     - ``test=ring_reset``, ``test=core_reset``
    * - DR7
      - With ``rst_n`` held low at bring-up, IDLE reads 1 and the first commit
        sets BUSY until the core leaves reset. Commits 2 to 256 are dropped and
@@ -110,7 +110,7 @@ each row, once it exists.
        reset starts completes after it ends.
      - bench run attempting a table load during a core reset (refused,
        flagged, BUSY clear), then loading normally after release
-     -
+     - ``test=reset_load``
    * - DR8
      - A counter read is answered one ring cycle after its flit arrives,
        before a copy started by that read can return, so every read gives the
@@ -120,7 +120,7 @@ each row, once it exists.
        age has a stated bound.
      - bench check of BLOCKS_IN and BLOCKS_OUT after traffic stops, within
        the bound
-     -
+     - ``test=workload``, ``test=gaps``, ``test=drain``
    * - DR9
      - A tally of the planned logic gives about 24,000 cells after synthesis
        and 30,000 to 35,000 as placed, against the estimate of 50,000. An
@@ -129,7 +129,7 @@ each row, once it exists.
      - The outline follows the measured scan netlist, and the planned size is
        corrected from the first synthesis and placement.
      - cell counts of the first synthesis and placement recorded in runs/
-     -
+     - runs/r01
    * - DR10
      - The 64 instances start at different times. RUN reaches instance 63
        about 315 ns after instance 0 over the ring, and the ``rst_n``

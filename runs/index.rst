@@ -1,0 +1,73 @@
+Runs of dm_top
+==============
+
+Each row is a run that decided something. WNS and TNS are at SS in mode func
+(shift in brackets), from placement parasitics with ideal clocks until a clock
+tree exists. Area is the standard-cell area without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - outcome
+   * - r01
+     - synthesis, scan netlist
+     -
+     -
+     -
+     -
+     -
+     - 4,174
+     - 26,309 cells, half the estimate
+   * - r02
+     - power grid
+     -
+     -
+     -
+     -
+     -
+     -
+     - outline 253.8 x 126.9 um; first grid run failed (PSM-0069)
+   * - r03
+     - placement (two runs)
+     - -1335.5
+     -
+     -
+     -
+     -
+     -
+     - failed on the scan enable; flow fixed
+   * - r04
+     - detailed placement
+     - +44.6 (+656.9)
+     - 0
+     - -6.8, not repaired
+     - not run
+     - not run
+     -
+     - counter path from idx_valid to be fixed in RTL
+   * - r05
+     - detailed placement
+     - +155.7 (+659.0)
+     - 0
+     - not repaired
+     - not run
+     - not run
+     -
+     - counter path fixed
+   * - r06
+     - function checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench, coverage, mutants, gatesim, crossings pass
