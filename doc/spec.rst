@@ -279,12 +279,10 @@ blocks every 256 cycles, one per 64 cycles, so eight lanes take one index every
 - With 6 or 7 lanes the spacing of ceil(64/LANES) cycles gives 64/11 = 5.8 or
   64/10 = 6.4 amplitudes a clock, below the requirement.
 
-The requirements estimate about 50,000 cells as placed. A tally of the planned
-logic gives about 24,000 cells after synthesis and 30,000 to 35,000 as placed,
-so the estimate is probably high. We count the cells at the first synthesis and
-again at the first placement, in total and per lane group, and the planned
-figure is replaced by the measured one. The design is neither padded nor cut to
-reach a figure.
+The requirements estimate about 50,000 cells as placed. We counted the cells
+at the first synthesis and again at the first placement, in total and per lane
+group, and the planned size is now the measured one, about 26,000 cells. The
+design is neither padded nor cut to reach a figure.
 
 .. list-table::
    :header-rows: 1
@@ -294,17 +292,18 @@ reach a figure.
      - first synthesis (scan netlist)
      - first placement
    * - cells
-     - to be measured
-     - to be measured
+     - 26,309
+     - 26,141 and 3,850 taps
    * - cells per lane group
-     - to be measured
-     - to be measured
+     - 2,789
+     - 2,687 to 2,693
    * - standard-cell area (um2)
-     - to be measured
-     - to be measured
+     - 4,174
+     -
 
-*To be measured:* the figures above, recorded in runs/ with the run that gave
-them.
+The synthesis count is from runs/r01 and the placed count from runs/r05. The
+lane groups hold 85% of the cells, the framer, ring slave, table write and
+counters most of the rest.
 
 Clocks, resets and modes
 ------------------------
@@ -447,7 +446,9 @@ after placement, and the RTL ties ``scan_out`` low until then.
   drives ``scan_out`` directly, and after a capture a first stage may still be
   settling.
 
-*To be measured:* the flop count of each chain in the scan netlist.
+The scan netlist has 6,479 flops. The chains as stitched (runs/r05, checked by
+the scan shift simulation) hold 759 or 760 flops each on ``clk`` and 401 on
+``ring_clk``.
 
 Floorplan
 ---------
@@ -504,9 +505,11 @@ estimate:
      - 18.1
      - 20.4
 
-The outline is fixed at RTL freeze from the measured scan netlist. *To be
-measured:* the standard-cell area of the first scan netlist, the outline that
-follows from it, the clearance m and the channel width as placed.
+The outline is fixed at RTL freeze from the measured scan netlist. The first
+scan netlist has 4,174 um2 of standard cells, which gives a die of
+253.8 x 126.9 um (core 249.48 x 122.58 um) at a starting utilization of
+53.83%, a keep-out of 50.76 x 42.39 um, a clearance m of 2.16 um and channels
+of 16.78 um between the pin edges, 14.58 um of them with rows (runs/r02).
 
 The keep-out in the northeast corner is for the thermal diode and process
 monitor that the DSP's sensor grid places beside every instance. No cell,
