@@ -130,3 +130,10 @@ ci:
 	scripts/ci.sh
 
 include scripts/checks/checks.mk
+
+# IR FEED POINTS
+# signoff/dm_top.power.toml is committed; this target writes it again from
+# the power grid stage after the grid changes.
+.PHONY: power_sources
+power_sources: $(BUILD)/pdn/dm_top.odb
+	DB=$< OUT=signoff/dm_top.power.toml $(OPENROAD) -no_init -exit scripts/power_sources.tcl

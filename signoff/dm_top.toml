@@ -1,4 +1,4 @@
-include = "signoff/dm_top.limits.toml"
+include = ["signoff/dm_top.limits.toml", "signoff/dm_top.power.toml"]
 design = "design.json"
 patience = 4
 
