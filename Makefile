@@ -130,6 +130,18 @@ ci:
 	scripts/ci.sh
 
 include scripts/checks/checks.mk
+include flow/backend.mk
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS and the hand-off views, then the
+# sign-off command and the project's own checks on the final database. All of
+# them run, and the target fails if any of them failed.
+.PHONY: signoff
+signoff: $(FINAL)/dm_top.odb $(FINAL)/dm_top.gds routed_timing handoff
+	status=0; \
+	$(SIGNOFF) run signoff/dm_top.toml -j $(NUM_CORES) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory check-reset-rtl check-reset-gates check-scan check-vt check-cells check-skew || status=1; \
+	exit $$status
 
 # IR FEED POINTS
 # signoff/dm_top.power.toml is committed; this target writes it again from

@@ -505,8 +505,11 @@ estimate:
      - 18.1
      - 20.4
 
-The outline is fixed at RTL freeze from the measured scan netlist. The first
-scan netlist has 4,174 um2 of standard cells, which gives a die of
+The outline is fixed at RTL freeze from the measured scan netlist. The RTL is
+frozen at commit 05b2801, and the outline below, derived from that RTL's scan
+netlist, is fixed with it: a die of 253.800 x 126.900 um, 32,207 um2. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test. The first scan netlist has 4,174 um2 of standard cells, which gives a die of
 253.8 x 126.9 um (core 249.48 x 122.58 um) at a starting utilization of
 53.83%, a keep-out of 50.76 x 42.39 um, a clearance m of 2.16 um and channels
 of 16.78 um between the pin edges, 14.58 um of them with rows (runs/r02).

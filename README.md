@@ -51,6 +51,14 @@ the designed floorplan, with placed timing met in both modes at SS.
 Open: clock tree, routing, GDS, the full `signoff` run, hold at FF, IR drop,
 leakage recovery and the hand-off views. The design is not signed off.
 
+## RTL freeze
+
+The RTL is frozen at commit 05b2801. Its scan netlist (26,309 cells,
+4,174.4 um2 of standard cells) fixes the outline at 54% starting utilization:
+a die of 253.800 x 126.900 um, 32,207 um2, with a core of 249.48 x 122.58 um.
+From here on an RTL change needs a reason from a report, a review or a failing
+test.
+
 ## Building and testing
 
 The test command, which CI runs, is
