@@ -1,0 +1,67 @@
+# BACK END
+# Clock tree, global and detailed route, then fill, the final database and
+# the GDS. Each stage starts from the database of the one before it, so an
+# edit reruns only the stages from there on.
+BACKEND_SCRIPTS = flow/backend.tcl flow/cells.tcl constraints/func.sdc $(STAGE_SCRIPTS)
+FINAL = $(BUILD)/final
+
+$(BUILD)/cts/dm_top.odb: $(call digest,flow/cts.tcl $(BACKEND_SCRIPTS) $(BUILD)/place/dm_top.odb)
+	$(call openroad_stage,cts,cts)
+
+$(BUILD)/global_route/dm_top.odb: $(call digest,flow/global_route.tcl $(BACKEND_SCRIPTS) $(BUILD)/cts/dm_top.odb)
+	$(call openroad_stage,global_route,global_route)
+
+$(BUILD)/detail_route/dm_top.odb: $(call digest,flow/detail_route.tcl $(BACKEND_SCRIPTS) $(BUILD)/global_route/dm_top.odb)
+	$(call openroad_stage,detail_route,detail_route)
+
+$(FINAL)/dm_top.odb $(FINAL)/dm_top.gds $(FINAL)/dm_top.v &: $(call digest,flow/finish.tcl $(BACKEND_SCRIPTS) $(BUILD)/detail_route/dm_top.odb)
+	$(call openroad_stage,final,finish)
+
+# ROUTED TIMING
+# Both modes at SS and FF, on parasitics extracted from the final database.
+$(FINAL)/dm_top.spef: $(call digest,flow/extract.tcl $(STAGE_SCRIPTS) $(FINAL)/dm_top.odb)
+	$(call openroad_stage,final,extract)
+
+$(FINAL)/timing_%.txt: $(call digest,flow/report_routed.tcl flow/backend.tcl constraints/%.sdc $(STAGE_SCRIPTS) $(FINAL)/dm_top.spef)
+	$(call openroad_stage,final,report_routed,MODE=$*,_$*)
+
+.PHONY: cts global_route detail_route final routed_timing
+cts: $(BUILD)/cts/dm_top.odb
+global_route: $(BUILD)/global_route/dm_top.odb
+detail_route: $(BUILD)/detail_route/dm_top.odb
+final: $(FINAL)/dm_top.gds
+routed_timing: $(FINAL)/timing_func.txt $(FINAL)/timing_shift.txt
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlist, SPEF, Liberty and the SDC of each mode. The timing
+# views come from the functional SDC without set_driving_cell, one corner a
+# session.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,dm_top.gds dm_top.lef dm_top.v dm_top_slow.spef dm_top_fast.spef \
+  dm_top_slow.lib dm_top_fast.lib func.sdc shift.sdc)
+
+$(HANDOFF)/dm_top.gds $(HANDOFF)/dm_top.v: $(HANDOFF)/%: $(FINAL)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# The kit has one set of extraction rules, so both corners get the same SPEF.
+$(HANDOFF)/dm_top_%.spef: $(FINAL)/dm_top.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/dm_top.lef: $(call digest,flow/abstract.tcl $(STAGE_SCRIPTS) $(FINAL)/dm_top.odb)
+	$(call openroad_stage,handoff,abstract)
+
+$(HANDOFF)/func_view.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/dm_top_%.lib: $(call digest,flow/timing_view.tcl $(STAGE_SCRIPTS) $(FINAL)/dm_top.spef) $(HANDOFF)/func_view.sdc
+	$(call openroad_stage,handoff,timing_view,CORNER=$*,_$*)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
