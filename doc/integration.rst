@@ -81,8 +81,8 @@ Both resets are synchronous inside the block, so both clocks must run while
 their resets are low.
 
 - ``rst_n`` is asynchronous and can come from any source. Hold it low for at
-  least three ``clk`` cycles, so that its synchronizer samples it low cleanly
-  at least once. Instances can leave reset a cycle apart.
+  least 20 ns, the minimum of *Interface of dm_top*, which also lets its
+  synchronizer sample it low cleanly. Instances can leave reset a cycle apart.
 - ``ring_rst_n`` is synchronous to ``ring_clk``. Drive it from one
   ``ring_clk`` register and time it to every instance like a ring input, so
   that all instances of the chain sample the same level at the same edge. An
