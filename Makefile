@@ -137,7 +137,7 @@ include flow/backend.mk
 # sign-off command and the project's own checks on the final database. All of
 # them run, and the target fails if any of them failed.
 .PHONY: signoff
-signoff: $(FINAL)/dm_top.odb $(FINAL)/dm_top.gds routed_timing handoff
+signoff: $(FINAL)/dm_top.odb $(FINAL)/dm_top.gds routed_timing routed_picture handoff
 	status=0; \
 	$(SIGNOFF) run signoff/dm_top.toml -j $(NUM_CORES) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory check-reset-rtl check-reset-gates check-scan check-vt check-cells check-skew || status=1; \
@@ -149,3 +149,12 @@ signoff: $(FINAL)/dm_top.odb $(FINAL)/dm_top.gds routed_timing handoff
 .PHONY: power_sources
 power_sources: $(BUILD)/pdn/dm_top.odb
 	DB=$< OUT=signoff/dm_top.power.toml $(OPENROAD) -no_init -exit scripts/power_sources.tcl
+
+# ROUTED PICTURE
+$(FINAL)/dm_top.png: $(call digest,scripts/layout_picture.tcl $(FINAL)/dm_top.odb)
+	BUILD=$(BUILD) STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -gui scripts/layout_picture.tcl > $(FINAL)/picture.log 2>&1
+	test -s $@
+	convert $@ -resize 800x400 -colors 64 $(FINAL)/dm_top_small.png
+
+.PHONY: routed_picture
+routed_picture: $(FINAL)/dm_top.png

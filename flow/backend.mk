@@ -1,7 +1,8 @@
 # BACK END
-# Clock tree, global and detailed route, then fill, the final database and
-# the GDS. Each stage starts from the database of the one before it, so an
-# edit reruns only the stages from there on.
+# Clock tree, global and detailed route, hold repair on extracted parasitics
+# with an incremental route, then fill, the final database and the GDS. Each
+# stage starts from the database of the one before it, so an edit reruns
+# only the stages from there on.
 BACKEND_SCRIPTS = flow/backend.tcl flow/cells.tcl constraints/func.sdc $(STAGE_SCRIPTS)
 FINAL = $(BUILD)/final
 
@@ -14,21 +15,28 @@ $(BUILD)/global_route/dm_top.odb: $(call digest,flow/global_route.tcl $(BACKEND_
 $(BUILD)/detail_route/dm_top.odb: $(call digest,flow/detail_route.tcl $(BACKEND_SCRIPTS) $(BUILD)/global_route/dm_top.odb)
 	$(call openroad_stage,detail_route,detail_route)
 
-$(FINAL)/dm_top.odb $(FINAL)/dm_top.gds $(FINAL)/dm_top.v &: $(call digest,flow/finish.tcl $(BACKEND_SCRIPTS) $(BUILD)/detail_route/dm_top.odb)
+$(BUILD)/detail_route/dm_top.spef: $(call digest,flow/extract.tcl $(STAGE_SCRIPTS) $(BUILD)/detail_route/dm_top.odb)
+	$(call openroad_stage,detail_route,extract,STAGE=detail_route)
+
+$(BUILD)/eco/dm_top.odb: $(call digest,flow/eco.tcl $(BACKEND_SCRIPTS) $(BUILD)/detail_route/dm_top.odb $(BUILD)/detail_route/dm_top.spef)
+	$(call openroad_stage,eco,eco)
+
+$(FINAL)/dm_top.odb $(FINAL)/dm_top.gds $(FINAL)/dm_top.v &: $(call digest,flow/finish.tcl $(BACKEND_SCRIPTS) $(BUILD)/eco/dm_top.odb)
 	$(call openroad_stage,final,finish)
 
 # ROUTED TIMING
 # Both modes at SS and FF, on parasitics extracted from the final database.
 $(FINAL)/dm_top.spef: $(call digest,flow/extract.tcl $(STAGE_SCRIPTS) $(FINAL)/dm_top.odb)
-	$(call openroad_stage,final,extract)
+	$(call openroad_stage,final,extract,STAGE=final)
 
 $(FINAL)/timing_%.txt: $(call digest,flow/report_routed.tcl flow/backend.tcl constraints/%.sdc $(STAGE_SCRIPTS) $(FINAL)/dm_top.spef)
 	$(call openroad_stage,final,report_routed,MODE=$*,_$*)
 
-.PHONY: cts global_route detail_route final routed_timing
+.PHONY: cts global_route detail_route eco final routed_timing
 cts: $(BUILD)/cts/dm_top.odb
 global_route: $(BUILD)/global_route/dm_top.odb
 detail_route: $(BUILD)/detail_route/dm_top.odb
+eco: $(BUILD)/eco/dm_top.odb
 final: $(FINAL)/dm_top.gds
 routed_timing: $(FINAL)/timing_func.txt $(FINAL)/timing_shift.txt
 

@@ -1,12 +1,16 @@
-set start_db $::env(BUILD)/detail_route/dm_top.odb
+set start_db $::env(BUILD)/eco/dm_top.odb
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/backend.tcl
 set reports $build/final
 
 # FILL
-# Plain fillers only. Decap cells placed after routing can break the
-# spacing to wires that already run over the rows.
-set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers only, since decap cells placed after routing can break the
+# spacing to wires that already run over the rows. The placer matches each
+# gap's threshold implant, so every flavour is offered.
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 filler_placement $fillers
 check_placement -verbose
 global_connect
@@ -19,7 +23,7 @@ foreach net {VDD VSS} {
 # drop the router's patches.
 write_db $reports/dm_top.odb
 write_def $reports/dm_top.def
-write_verilog -remove_cells [find_physical_only_masters] $reports/dm_top.v
+write_verilog -remove_cells [concat $fillers $platform(TAP_CELL_NAME)] $reports/dm_top.v
 
 # GDS
 # KLayout reads the LEF paths of a technology file relative to the DEF's

@@ -22,7 +22,10 @@ estimate_parasitics -global_routing
 report_stage_timing $reports/timing_routed.txt "global route before repair, global route parasitics"
 
 # REPAIR
+# insert_buffer legalizes each new cell and crashes in a session whose
+# detailed placer has not run yet, hence the first call.
 global_route -start_incremental
+detailed_placement
 repair_clock_pin_slew 60e-12 route_clock_pin
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement

@@ -7,49 +7,57 @@ into 64 amplitudes from {1, 3} with at most 16 outer amplitudes, and delivers
 table SRAM, work on four interleaved blocks each. The block is implemented flat
 in ASAP7 for 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
 
-![Placed dm_top](runs/place.png)
+![Routed dm_top](runs/routed.png)
 
-The picture is the placed design of run r05: the SRAM row along the north edge
-in four facing pairs, the keep-out in the northeast corner, and the logic in
-the channels and the band below the row.
+The picture is the routed database of run r07: the SRAM row along the north
+edge in four facing pairs, the keep-out in the northeast corner, the logic in
+the channels and the band below the row, and the M7 supply straps.
 
 ## Targets and results
 
-Figures come from commit `05b2801` unless the run says otherwise.
-Placed figures use placement parasitics and ideal clocks, so they are not
-sign-off figures. SRAM timing rests on the typical-only fakeram view with its
-10% derate, so every SRAM figure is an estimate.
+Figures come from the RTL of commit 05b2801 and the flow of commit @FLOW_COMMIT@
+(run r07, `signoff run signoff/dm_top.toml` on the routed database) unless
+the run says otherwise. SRAM timing and power rest on the typical-only fakeram
+view, with its 10% derate on timing, so every SRAM figure is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| amplitudes | bit-exact against the model | 12 bench runs pass, every amplitude checked | `signoff --only bench` |
+| amplitudes | bit-exact against the model | 12 bench runs pass, every amplitude checked | bench, gatesim |
 | throughput | 8 amplitudes per clock | 8.000 | bench workload |
 | latency | at most 262 cycles | 257 for every block | bench, all runs |
-| core clock, func, SS | 941 ps, WNS >= 0 | +155.7 ps placed | r05 |
-| scan shift, SS | 10 ns | +659.0 ps placed | r05 |
-| hold at SS and FF | >= 0 | not repaired before the clock tree | open |
-| gate-level simulation | every run, synthesized and placed netlist | 24 of 24 | `signoff --only gatesim` |
-| coverage | 90% of lines and branches | 100% lines, 100% branches | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
+| setup, both modes, SS and FF | >= 0 at 941 ps | +30.0 ps worst | r07 |
+| hold, both modes, SS and FF | >= 0 | -8.8 ps worst, at one scan input | r07, open |
+| clocks and port skew | ASAP7: 5% or 30 ps | pass; port skew 35 ps, clock skew 94 ps | r07 |
+| gate-level simulation | every run, synthesized and final netlist | 24 of 24 | r07 |
+| equivalence, RTL match | proved | pass | r07 |
+| coverage | 90% of lines and branches | 100% lines, 100% branches | r06, r07 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r06, r07 |
 | outline | 2:1 at 54% starting utilization | 253.8 x 126.9 um, 53.83% | r02 |
 | keep-out | NE, W/5 x H/3, empty | 50.76 x 42.39 um, empty | `make check_floorplan` |
 | SRAM channels | >= 13 um (DR1) | 16.78 um, 14.58 um of rows | r02 |
-| cells | estimate 50,000 | 26,309 synthesized, 26,141 placed | r01, r05 |
-| Vt mix | SLVT <= 32%, RVT >= 30% | SLVT 17.8%, RVT 51.2% placed, before closure | `make check-vt` |
-| scan | full scan, 9 chains | 6,479 flops, chains of 759 to 760 and 401 | `make check-scan` |
-| IR drop | 3% per rail with 3 mW per SRAM | not run | open |
-| TT leakage | before and after recovery | not run | open |
-| sign-off | SIGNOFF PASS | not run in full | open |
+| SRAM clock lead at FF (DR3) | >= 45 ps | 18.6 ps least; SRAM hold met | r07, open |
+| cells | estimate 50,000 | 26,309 synthesized, 26,141 placed, 30,886 final | r01, r05, r07 |
+| Vt mix | SLVT <= 32%, RVT >= 30% | SLVT 15.1%, LVT 31.2%, RVT 53.7% | r07 |
+| scan | full scan, 9 chains | 6,479 flops, chains of 759 to 760 and 401, shift simulated | r07 |
+| IR drop | 3% per rail with 3 mW per SRAM | 1.26% (8.8 mV), an estimate | r07 |
+| power, workload | recorded | 55.1 mW, 47.9 mW of it the SRAMs' (estimate) | r07 |
+| TT leakage | before and after recovery | 1.13 mW after closure; recovery not run | r07, open |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r07 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (hold) only | r07, open |
 
 ## Status
 
 Closed: the specification, the reference model and its vectors, the RTL at
-full size, the self-checking bench (function, gate-level, coverage and mutant
-checks pass), the constraints of both modes, and the flow through placement on
-the designed floorplan, with placed timing met in both modes at SS.
+full size (frozen), the self-checking bench, the constraints of both modes,
+the flow to a routed GDS with scan, clock tree, power grid and hand-off views,
+and a full sign-off run in both modes at SS, TT and FF. Every check of that
+run passes except hold slack, which misses by up to 8.8 ps at one scan input
+(r07).
 
-Open: clock tree, routing, GDS, the full `signoff` run, hold at FF, IR drop,
-leakage recovery and the hand-off views. The design is not signed off.
+Open, each listed in `signoff/pending` with its figure: the hold misses at
+`scan_in[4]`, which the hold ECO stage of the flow addresses, and the SRAM
+clock lead at FF that the project's skew check measures below the planned
+45 ps. Leakage recovery has not been run. The design is not signed off.
 
 ## RTL freeze
 
@@ -71,11 +79,16 @@ the two-instance start test, the flow through placement, the floorplan and
 scan check with its own failing case, `signoff run --early` on the placed
 database, and the project's own checks (four-state reset, scan shift through
 every chain, Vt mix and cell counts), each of which is also shown to fail on a
-bad input. It takes about 12 minutes on 8 cores.
+bad input. It takes about 9 minutes on 8 cores.
 
 Other targets: `make flow` (synthesis to placement, timing reports and the
-picture), and the stages `synth`, `scan`, `floorplan`, `pdn`, `global_place`
-and `place`. A stage reruns when the content of one of its inputs changes.
+picture); the stages `synth`, `scan`, `floorplan`, `pdn`, `global_place`,
+`place`, `cts`, `global_route`, `detail_route`, `eco` and `final`;
+`routed_timing`; `handoff`, which collects the GDS, LEF abstract, netlist,
+SPEF, Liberty views per corner and the SDC of each mode in
+`build/flow/handoff/`; and `make signoff`, which builds all of it from a
+clean checkout, runs the sign-off command and then the project's own checks
+on the final database (about 2 hours on 8 cores). A stage reruns when the content of one of its inputs changes.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts at `$FLOW_HOME` with its
