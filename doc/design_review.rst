@@ -61,7 +61,7 @@ run record that covers each row.
        enable and write-data pins.
      - hold slack at the fast corner in mode ``func`` in sign-off, and the
        SRAM clock offset script at SS and FF
-     - not run yet (needs the clock tree)
+     - runs/r07: SRAM input hold met at FF in sign-off; the skew script reads an 18.6 ps lead, listed as open
    * - DR4
      - A table load sent at the ring's full rate puts a commit every 5 ring
        cycles (four data flits and the commit). The handshake holds BUSY for

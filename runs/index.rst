@@ -71,3 +71,12 @@ tree exists. Area is the standard-cell area without taps.
      -
      -
      - bench, coverage, mutants, gatesim, crossings pass
+   * - r07
+     - routed, GDS, full sign-off
+     - +30.0
+     - 0
+     - -8.8 (one scan input)
+     - 0
+     - 0
+     - 4,786
+     - every check passes but hold slack

@@ -15,7 +15,7 @@ the channels and the band below the row, and the M7 supply straps.
 
 ## Targets and results
 
-Figures come from the RTL of commit 05b2801 and the flow of commit @FLOW_COMMIT@
+Figures come from the RTL of commit 05b2801 and the flow of commit 016cae1
 (run r07, `signoff run signoff/dm_top.toml` on the routed database) unless
 the run says otherwise. SRAM timing and power rest on the typical-only fakeram
 view, with its 10% derate on timing, so every SRAM figure is an estimate.
@@ -88,7 +88,8 @@ picture); the stages `synth`, `scan`, `floorplan`, `pdn`, `global_place`,
 SPEF, Liberty views per corner and the SDC of each mode in
 `build/flow/handoff/`; and `make signoff`, which builds all of it from a
 clean checkout, runs the sign-off command and then the project's own checks
-on the final database (about 2 hours on 8 cores). A stage reruns when the content of one of its inputs changes.
+on the final database (about 2 hours on 8 cores). A stage reruns when the
+content of one of its inputs changes.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts at `$FLOW_HOME` with its
