@@ -88,13 +88,15 @@ picture); the stages `synth`, `scan`, `floorplan`, `pdn`, `global_place`,
 SPEF, Liberty views per corner and the SDC of each mode in
 `build/flow/handoff/`; and `make signoff`, which builds all of it from a
 clean checkout, runs the sign-off command and then the project's own checks
-on the final database (about 2 hours on 8 cores). A stage reruns when the
-content of one of its inputs changes.
+on the final database. `make signoff` has not yet been run in one piece from a
+clean checkout; the stages behind r07 took about two hours together on 8
+cores. A stage reruns when the content of one of its inputs changes.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts at `$FLOW_HOME` with its
 ASAP7 platform, `openroad`, `yosys` (with `read_slang`), `verilator`,
-`iverilog`, `klayout` and `python3`.
+`iverilog`, `klayout`, ImageMagick's `convert` (pictures only) and
+`python3`.
 
 ## Layout of the repository
 
