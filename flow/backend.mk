@@ -18,10 +18,13 @@ $(BUILD)/detail_route/dm_top.odb: $(call digest,flow/detail_route.tcl $(BACKEND_
 $(BUILD)/detail_route/dm_top.spef: $(call digest,flow/extract.tcl $(STAGE_SCRIPTS) $(BUILD)/detail_route/dm_top.odb)
 	$(call openroad_stage,detail_route,extract,STAGE=detail_route)
 
+# The hold ECO is not in the chain yet: its incremental detailed route
+# stopped with DRT-1231 (runs/r08), so the final database comes from the
+# detailed route and keeps the hold misses listed in signoff/pending.
 $(BUILD)/eco/dm_top.odb: $(call digest,flow/eco.tcl $(BACKEND_SCRIPTS) $(BUILD)/detail_route/dm_top.odb $(BUILD)/detail_route/dm_top.spef)
 	$(call openroad_stage,eco,eco)
 
-$(FINAL)/dm_top.odb $(FINAL)/dm_top.gds $(FINAL)/dm_top.v &: $(call digest,flow/finish.tcl $(BACKEND_SCRIPTS) $(BUILD)/eco/dm_top.odb)
+$(FINAL)/dm_top.odb $(FINAL)/dm_top.gds $(FINAL)/dm_top.v &: $(call digest,flow/finish.tcl $(BACKEND_SCRIPTS) $(BUILD)/detail_route/dm_top.odb)
 	$(call openroad_stage,final,finish)
 
 # ROUTED TIMING

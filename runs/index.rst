@@ -80,3 +80,12 @@ tree exists. Area is the standard-cell area without taps.
      - 0
      - 4,786
      - every check passes but hold slack
+   * - r08
+     - hold ECO on the routed database
+     -
+     -
+     - -6.5 before repair
+     -
+     - 1,700 after two passes
+     -
+     - stopped with DRT-1231; not in the chain

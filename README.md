@@ -55,7 +55,8 @@ run passes except hold slack, which misses by up to 8.8 ps at one scan input
 (r07).
 
 Open, each listed in `signoff/pending` with its figure: the hold misses at
-`scan_in[4]`, which the hold ECO stage of the flow addresses, and the SRAM
+`scan_in[4]`, for which the hold ECO stage was written but stopped in its
+incremental route (r08), so it is not yet in the chain; and the SRAM
 clock lead at FF that the project's skew check measures below the planned
 45 ps. Leakage recovery has not been run. The design is not signed off.
 
