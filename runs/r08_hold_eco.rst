@@ -11,10 +11,10 @@ the flow's own extraction read::
     slow           38.0          0.0         -6.5         -6.5
     fast          278.2          0.0         -6.2         -6.2
 
-Three attempts were made. The first two kept half the flow's hold margin and
-inserted 14 buffers. The third kept the whole margin, because sign-off times
-each corner in a session of its own, where the port budgets' reference
-register can differ, and inserted 156. In each, the incremental detailed route
+Three attempts were made. One with half the flow's hold margin inserted 14
+buffers. The last kept the whole margin, because sign-off times each corner in
+a session of its own, where the port budgets' reference register can differ,
+and inserted 156. In each, the incremental detailed route
 reopened far more than the touched nets::
 
     [INFO RSZ-0032] Inserted 156 hold buffers.
