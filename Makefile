@@ -8,6 +8,8 @@ NUM_CORES ?= 8
 BUILD ?= build/flow
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
+# Extra arguments of signoff run, such as --record
+SIGNOFF_ARGS ?=
 
 .DEFAULT_GOAL := flow
 
@@ -139,7 +141,7 @@ include flow/backend.mk
 .PHONY: signoff
 signoff: $(FINAL)/dm_top.odb $(FINAL)/dm_top.gds routed_timing routed_picture handoff
 	status=0; \
-	$(SIGNOFF) run signoff/dm_top.toml -j $(NUM_CORES) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	$(SIGNOFF) run signoff/dm_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory check-reset-rtl check-reset-gates check-scan check-vt check-cells check-skew || status=1; \
 	exit $$status
 

@@ -1,6 +1,6 @@
 # BACK END
 # Clock tree, global and detailed route, hold repair on extracted parasitics
-# with an incremental route, then fill, the final database and the GDS. Each
+# with a second detailed route, then fill, the final database and the GDS. Each
 # stage starts from the database of the one before it, so an edit reruns
 # only the stages from there on.
 BACKEND_SCRIPTS = flow/backend.tcl flow/cells.tcl constraints/func.sdc $(STAGE_SCRIPTS)
@@ -18,13 +18,12 @@ $(BUILD)/detail_route/dm_top.odb: $(call digest,flow/detail_route.tcl $(BACKEND_
 $(BUILD)/detail_route/dm_top.spef: $(call digest,flow/extract.tcl $(STAGE_SCRIPTS) $(BUILD)/detail_route/dm_top.odb)
 	$(call openroad_stage,detail_route,extract,STAGE=detail_route)
 
-# The hold ECO is not in the chain yet: its incremental detailed route
-# stopped with DRT-1231 (runs/r08), so the final database comes from the
-# detailed route and keeps the hold misses listed in signoff/pending.
+# The hold ECO repairs hold on extracted parasitics and routes the block
+# again from the guides (runs/r08 has the incremental route that failed).
 $(BUILD)/eco/dm_top.odb: $(call digest,flow/eco.tcl $(BACKEND_SCRIPTS) $(BUILD)/detail_route/dm_top.odb $(BUILD)/detail_route/dm_top.spef)
 	$(call openroad_stage,eco,eco)
 
-$(FINAL)/dm_top.odb $(FINAL)/dm_top.gds $(FINAL)/dm_top.v &: $(call digest,flow/finish.tcl $(BACKEND_SCRIPTS) $(BUILD)/detail_route/dm_top.odb)
+$(FINAL)/dm_top.odb $(FINAL)/dm_top.gds $(FINAL)/dm_top.v &: $(call digest,flow/finish.tcl $(BACKEND_SCRIPTS) $(BUILD)/eco/dm_top.odb)
 	$(call openroad_stage,final,finish)
 
 # ROUTED TIMING

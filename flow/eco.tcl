@@ -15,54 +15,42 @@ foreach corner $corners {
 report_stage_timing $reports/timing_routed.txt "detailed route, extracted parasitics"
 
 # HOLD REPAIR
-# The parasitics are extracted here, so half the flow's hold margin serves.
-# Only new and resized cells may move: the others are locked around the
-# detailed placement and released after it.
+# Sign-off times each corner in a session of its own, where the port
+# budgets' reference register can differ from this session's, and the nets
+# are routed again below, so the flow's full hold margin is kept. Only new
+# and resized cells may move: the others are locked around the detailed
+# placement and released after it.
 set_dont_use $repair_dont_use
-set placed {}
 set locked {}
 foreach inst [$block getInsts] {
-  dict set placed $inst [list [$inst getLocation] [[$inst getMaster] getName]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    dict set locked $inst 1
+    dict set locked $inst [[$inst getMaster] getName]
   }
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}] -verbose
-dict for {inst _} $locked {
-  if {[lindex [dict get $placed $inst] 1] ne [[$inst getMaster] getName]} {
+repair_timing -hold -hold_margin $hold_margin -verbose
+dict for {inst master} $locked {
+  if {$master ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
-    dict unset locked $inst
   }
 }
 detailed_placement
-
-# Nets whose pins were added, resized or moved lose their wires, and the
-# incremental global route and the detailed router route them again.
-set touched {}
-foreach inst [$block getInsts] {
-  if {![dict exists $placed $inst] || [dict get $placed $inst] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set touched $net 1
-      }
-    }
-  }
-}
-dict for {inst _} $locked {
+dict for {inst master} $locked {
   $inst setPlacementStatus PLACED
 }
-foreach net [dict keys $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "nets to route again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # DETAILED ROUTE
+# Every signal wire goes, and the router starts again from the guides. An
+# incremental detailed route on this block reopened the whole die anyway
+# and stopped on a pin that the repair had not touched (DRT-1231), and a
+# second route in that session stuck at 1753 spacing markers.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 detailed_route \
   -output_drc $reports/route_drc.rpt \
   -output_maze $reports/maze.log \
@@ -75,6 +63,9 @@ set in [open $reports/route_drc.rpt]
 set markers [regexp -all {violation type} [read $in]]
 close $in
 puts "router violations: $markers"
+if {$markers} {
+  error "the route after the repair ends with $markers markers"
+}
 
 check_placement -verbose
 global_connect
