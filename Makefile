@@ -110,8 +110,13 @@ picture: $(BUILD)/place/dm_top.png
 # CHECKS
 # The floorplan and scan check holds a database and the flow settings to the
 # targets, and its own test shows that it fails on a pin moved in the settings.
-.PHONY: check_floorplan test_check_floorplan early ci_flow ci
+.PHONY: check_floorplan check_floorplan_final test_check_floorplan early ci_flow ci
 check_floorplan: $(BUILD)/global_place/dm_top.odb
+	DB=$< SETTINGS=flow/settings.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# The same targets on the final database: keep-out, pin sides, SRAM row,
+# channels, chains and layers after routing and fill.
+check_floorplan_final: $(BUILD)/final/dm_top.odb
 	DB=$< SETTINGS=flow/settings.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 test_check_floorplan: $(BUILD)/global_place/dm_top.odb
@@ -142,7 +147,7 @@ include flow/backend.mk
 signoff: $(FINAL)/dm_top.odb $(FINAL)/dm_top.gds routed_timing routed_picture handoff
 	status=0; \
 	$(SIGNOFF) run signoff/dm_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
-	$(MAKE) --no-print-directory check-reset-rtl check-reset-gates check-scan check-vt check-cells check-skew || status=1; \
+	$(MAKE) --no-print-directory check_floorplan_final check-reset-rtl check-reset-gates check-scan check-vt check-cells check-skew || status=1; \
 	exit $$status
 
 # IR FEED POINTS

@@ -72,9 +72,12 @@ check-scan: $(CHECKS_MODELS)
 	$(call checks_write_netlist,SCAN,$(CHECKS)/scan)
 	scripts/checks/scan_check.py $(CHECKS)/scan/chains.txt $(CHECKS)/scan/sim $(CHECKS_MODELS) $(CHECKS)/scan/dm_top.v
 
+# The final database is timed on its extracted SPEF, which must exist.
+CHECKS_TREE_SPEF = $(if $(filter $(CHECKS_FLOW)/final/%,$(CHECKS_TREE_DB)),$(CHECKS_FLOW)/final/dm_top.spef)
+
 check-skew:
 	@test -n "$(CHECKS_TREE_DB)" || { echo "SKEW FAIL: no database from clock tree synthesis on under $(CHECKS_FLOW)"; exit 1; }
-	FLOW_HOME=$(CHECKS_FLOW_HOME) OPENROAD=$(CHECKS_OPENROAD) scripts/checks/clock_skew.py $(CHECKS_TREE_DB) $(CHECKS_FLOW) $(CHECKS)/skew
+	FLOW_HOME=$(CHECKS_FLOW_HOME) OPENROAD=$(CHECKS_OPENROAD) scripts/checks/clock_skew.py $(CHECKS_TREE_DB) $(CHECKS_FLOW) $(CHECKS)/skew $(CHECKS_TREE_SPEF)
 
 # Every check must fail on its bad input.
 check-tests: $(CHECKS_MODELS)

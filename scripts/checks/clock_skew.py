@@ -43,9 +43,10 @@ def liberty(platform, corner, out):
     return files
 
 
-def session(database, libraries, out, mode, corner):
+def session(database, spef, libraries, out, mode, corner):
     log = out / f"{mode}_{corner}.log"
-    environment = dict(os.environ, DB=str(database), LIBERTY=" ".join(libraries), MODE=mode, CORNER=corner)
+    environment = dict(os.environ, DB=str(database), SPEF=str(spef or ""), LIBERTY=" ".join(libraries),
+                       MODE=mode, CORNER=corner)
     with log.open("w") as handle:
         subprocess.run([os.environ.get("OPENROAD", "openroad"), "-no_init", "-exit", str(HERE / "clock_skew.tcl")],
                        env=environment, stdout=handle, stderr=subprocess.STDOUT)
@@ -53,12 +54,15 @@ def session(database, libraries, out, mode, corner):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: clock_skew.py DATABASE FLOW_BUILD OUT_DIR")
-    database, build, out = map(pathlib.Path, sys.argv[1:])
+    # A routed database comes with the SPEF extracted from it; without one
+    # the parasitics are estimated from placement.
+    if len(sys.argv) not in (4, 5):
+        fail("usage: clock_skew.py DATABASE FLOW_BUILD OUT_DIR [SPEF]")
+    database, build, out = map(pathlib.Path, sys.argv[1:4])
+    spef = pathlib.Path(sys.argv[4]) if len(sys.argv) == 5 else None
     if not shutil.which(os.environ.get("OPENROAD", "openroad")):
         fail("openroad not found")
-    for name in (database, build / "platform.tcl"):
+    for name in (database, build / "platform.tcl") + ((spef,) if spef else ()):
         if not name.is_file():
             fail(f"missing input {name}")
     out.mkdir(parents=True, exist_ok=True)
@@ -67,7 +71,7 @@ def main():
     # One openroad session for each mode and corner, two at a time.
     libraries = {corner: liberty(build / "platform.tcl", corner, out) for corner in CORNERS}
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        logs = list(pool.map(lambda job: session(database, libraries[job[1]], out, *job),
+        logs = list(pool.map(lambda job: session(database, spef, libraries[job[1]], out, *job),
                              [(mode, corner) for mode in MODES for corner in CORNERS]))
 
     problems = []
@@ -77,7 +81,8 @@ def main():
         mode, corner = log.stem.split("_")
         text = log.read_text()
         tree = re.search(rf"^SKEW TREE {mode} {corner} ([01])$", text, re.M)
-        if not tree:
+        parasitics = re.search(rf"^SKEW PARASITICS {mode} {corner} (extracted|estimated)$", text, re.M)
+        if not tree or not parasitics or (parasitics.group(1) == "extracted") != bool(spef):
             problems.append(f"{mode} {corner}: no result, see {log}")
             continue
         if tree.group(1) == "0":
@@ -111,6 +116,7 @@ def main():
                             f"less than {SRAM_OFFSET_PS:.0f} ps")
 
     # REPORT
+    print(f"parasitics: {'extracted, ' + str(spef) if spef else 'estimated from placement'}")
     print(f"{'mode':6} {'corner':6} {'clock':9} {'regs':>5} {'mean':>8} {'min':>8} {'max':>8} {'spread':>7} {'limit':>6}  (ps)")
     for mode, corner, clock, count, mean, earliest, latest, spread, limit in rows:
         print(f"{mode:6} {corner:6} {clock:9} {count:5d} {mean:8.1f} {earliest:8.1f} {latest:8.1f} {spread:7.1f} {limit:6.1f}")

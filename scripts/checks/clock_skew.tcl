@@ -34,8 +34,19 @@ read_sdc constraints/$mode.sdc
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+# PARASITICS
+# A routed database is timed on its extracted SPEF, as at sign-off. Before
+# routing the flow's estimate is used: the platform's layers, with clock
+# wires as M5, as in the clock tree stage.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  puts "SKEW PARASITICS $mode $::env(CORNER) extracted"
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "SKEW PARASITICS $mode $::env(CORNER) estimated"
+}
 
 # ARRIVALS
 # The arrival of the rising edge at a clock pin, in ps, midway between the
