@@ -112,9 +112,11 @@ proc place_near_taps {taps} {
 place_near_taps $taps
 
 # The design review (DR3) asks for an offset of at least 45 ps at FF, about
-# 75 ps at SS. A tap that falls short moves up the tree one buffer at a time,
-# with 5 ps kept for routing.
-set least_offset {slow 80e-12 fast 50e-12}
+# 75 ps at SS. A tap that falls short moves up the tree one buffer at a time.
+# 10 ps are kept at FF for repair and routing: on the first routed database
+# (runs/r07) the least offset fell from at least 50 here to 47.6 after repair
+# and to 44.9 on extracted parasitics.
+set least_offset {slow 80e-12 fast 55e-12}
 while 1 {
   estimate_parasitics -placement
   set short {}
