@@ -14,7 +14,7 @@ foreach corner $corners {
 }
 report_stage_timing $reports/timing_routed.txt "detailed route, extracted parasitics"
 
-# HOLD REPAIR
+# REPAIR
 # Sign-off times each corner in a session of its own, where the port
 # budgets' reference register can differ from this session's, and the nets
 # are routed again below, so the flow's full hold margin is kept. Only new
@@ -29,6 +29,14 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# SLEW REPAIR
+# A routed high-fanout net can come out longer than the global route's
+# estimate. One net in a lane's reorder buffer did, with 42 pins
+# over the 320 ps slew limit at SS on the extracted parasitics.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+puts "slew and capacitance violations after repair: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
+
 repair_timing -hold -hold_margin $hold_margin -verbose
 dict for {inst master} $locked {
   if {$master ne [[$inst getMaster] getName]} {
