@@ -44,8 +44,12 @@ DB=$DATABASE OUT=$out/scan "$OPENROAD" -no_init -exit "$checks/scan_netlist.tcl"
 "$here/expect_fail.sh" skew "no clock tree" \
   "$checks/clock_skew.py" "$FLOW_BUILD/place/dm_top.odb" "$FLOW_BUILD" "$out/skew" || failed=$((failed + 1))
 
+# SKEW, ROUTED DATABASE WITHOUT ITS SPEF
+"$here/expect_fail.sh" skew-spef "^SKEW FAIL: missing input .*missing\.spef" \
+  "$checks/clock_skew.py" "$FLOW_BUILD/place/dm_top.odb" "$FLOW_BUILD" "$out/skew_spef" "$out/missing.spef" || failed=$((failed + 1))
+
 if [ $failed -ne 0 ]; then
-  echo "CHECK TESTS FAIL: $failed of 6 checks did not fail on their bad input"
+  echo "CHECK TESTS FAIL: $failed of 7 checks did not fail on their bad input"
   exit 1
 fi
-echo "CHECK TESTS PASS: all 6 checks failed on their bad input"
+echo "CHECK TESTS PASS: all 7 checks failed on their bad input"
