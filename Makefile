@@ -147,7 +147,7 @@ include flow/backend.mk
 signoff: $(FINAL)/dm_top.odb $(FINAL)/dm_top.gds routed_timing routed_picture handoff
 	status=0; \
 	$(SIGNOFF) run signoff/dm_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
-	$(MAKE) --no-print-directory check_floorplan_final check-reset-rtl check-reset-gates check-scan check-vt check-cells check-skew || status=1; \
+	$(MAKE) --no-print-directory -k check_floorplan_final check-reset-rtl check-reset-gates check-scan check-vt check-cells check-skew || status=1; \
 	exit $$status
 
 # IR FEED POINTS

@@ -1,6 +1,7 @@
 # BACK END
 # Clock tree, global and detailed route, hold repair on extracted parasitics
-# with a second detailed route, then fill, the final database and the GDS. Each
+# with a second detailed route, leakage recovery, then fill, the final
+# database and the GDS. Each
 # stage starts from the database of the one before it, so an edit reruns
 # only the stages from there on.
 BACKEND_SCRIPTS = flow/backend.tcl flow/cells.tcl constraints/func.sdc $(STAGE_SCRIPTS)
@@ -23,7 +24,15 @@ $(BUILD)/detail_route/dm_top.spef: $(call digest,flow/extract.tcl $(STAGE_SCRIPT
 $(BUILD)/eco/dm_top.odb: $(call digest,flow/eco.tcl $(BACKEND_SCRIPTS) $(BUILD)/detail_route/dm_top.odb $(BUILD)/detail_route/dm_top.spef)
 	$(call openroad_stage,eco,eco)
 
-$(FINAL)/dm_top.odb $(FINAL)/dm_top.gds $(FINAL)/dm_top.v &: $(call digest,flow/finish.tcl $(BACKEND_SCRIPTS) $(BUILD)/eco/dm_top.odb)
+$(BUILD)/eco/dm_top.spef: $(call digest,flow/extract.tcl $(STAGE_SCRIPTS) $(BUILD)/eco/dm_top.odb)
+	$(call openroad_stage,eco,extract,STAGE=eco)
+
+# Leakage recovery moves cells toward RVT where slack allows. Footprints
+# stay, so the routing stands.
+$(BUILD)/leakage/dm_top.odb: $(call digest,flow/leakage.tcl $(BACKEND_SCRIPTS) $(BUILD)/eco/dm_top.odb $(BUILD)/eco/dm_top.spef)
+	$(call openroad_stage,leakage,leakage)
+
+$(FINAL)/dm_top.odb $(FINAL)/dm_top.gds $(FINAL)/dm_top.v &: $(call digest,flow/finish.tcl $(BACKEND_SCRIPTS) $(BUILD)/leakage/dm_top.odb)
 	$(call openroad_stage,final,finish)
 
 # ROUTED TIMING
@@ -34,11 +43,12 @@ $(FINAL)/dm_top.spef: $(call digest,flow/extract.tcl $(STAGE_SCRIPTS) $(FINAL)/d
 $(FINAL)/timing_%.txt: $(call digest,flow/report_routed.tcl flow/backend.tcl constraints/%.sdc $(STAGE_SCRIPTS) $(FINAL)/dm_top.spef)
 	$(call openroad_stage,final,report_routed,MODE=$*,_$*)
 
-.PHONY: cts global_route detail_route eco final routed_timing
+.PHONY: cts global_route detail_route eco leakage final routed_timing
 cts: $(BUILD)/cts/dm_top.odb
 global_route: $(BUILD)/global_route/dm_top.odb
 detail_route: $(BUILD)/detail_route/dm_top.odb
 eco: $(BUILD)/eco/dm_top.odb
+leakage: $(BUILD)/leakage/dm_top.odb
 final: $(FINAL)/dm_top.gds
 routed_timing: $(FINAL)/timing_func.txt $(FINAL)/timing_shift.txt
 

@@ -323,6 +323,35 @@ foreach inst [$block getInsts] {
 }
 result [expr {[llength $plain] == 0}] scan/replaced "[dict size $flops] scan flops, [llength $plain] problems [lrange $plain 0 4]"
 
+# The scan inputs, flops and scan outputs behind a net, through buffers and
+# the hold repair's delay cells
+proc scan_next {net scan_out} {
+  set found {}
+  set ends 0
+  set nets [list $net]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach current $nets {
+      if {$scan_out ne "NULL" && [$scan_out getNet] eq $current} {
+        set ends 1
+      }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend found $inst
+        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          set output [$inst findITerm Y]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend further [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $further
+  }
+  return [list $found $ends]
+}
+
 set chain 0
 set lengths {}
 set chain_problems {}
@@ -334,14 +363,9 @@ dict for {clock count} $target_chains {
     set length 0
     set last ""
     while {$net ne "NULL"} {
-      if {$scan_out ne "NULL" && [$scan_out getNet] eq $net && $last ne ""} {
+      lassign [scan_next $net $scan_out] next ends
+      if {$ends && $last ne ""} {
         break
-      }
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-          lappend next [$iterm getInst]
-        }
       }
       if {[llength $next] != 1} {
         lappend chain_problems "chain $chain breaks after $length registers"
