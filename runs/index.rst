@@ -89,3 +89,21 @@ tree exists. Area is the standard-cell area without taps.
      - 1,700 after two passes
      -
      - stopped with DRT-1231; not in the chain
+   * - r09
+     - clean checkout, routed, full sign-off
+     - +32.9
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 4,788
+     - hold closed; slew misses on one net
+   * - r10
+     - leakage recovery, trial
+     - +22.6
+     - 0
+     - +11.7
+     -
+     -
+     -
+     - standard-cell leakage 0.099 to 0.014 mW

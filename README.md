@@ -15,9 +15,9 @@ the channels and the band below the row, and the M7 supply straps.
 
 ## Targets and results
 
-Figures come from the RTL of commit 05b2801 and the flow of commit 016cae1
-(run r07, `signoff run signoff/dm_top.toml` on the routed database) unless
-the run says otherwise. SRAM timing and power rest on the typical-only fakeram
+Figures come from the RTL of commit 05b2801 and the flow of commit 832d586
+(run r09, `make signoff` from a clean checkout) unless the run says
+otherwise. SRAM timing and power rest on the typical-only fakeram
 view, with its 10% derate on timing, so every SRAM figure is an estimate.
 
 | target | specification | measured | run |
@@ -25,8 +25,8 @@ view, with its 10% derate on timing, so every SRAM figure is an estimate.
 | amplitudes | bit-exact against the model | 12 bench runs pass, every amplitude checked | bench, gatesim |
 | throughput | 8 amplitudes per clock | 8.000 | bench workload |
 | latency | at most 262 cycles | 257 for every block | bench, all runs |
-| setup, both modes, SS and FF | >= 0 at 941 ps | +30.0 ps worst | r07 |
-| hold, both modes, SS and FF | >= 0 | -8.8 ps worst, at one scan input | r07, open |
+| setup, both modes, SS and FF | >= 0 at 941 ps | +32.9 ps worst | r09 |
+| hold, both modes, SS and FF | >= 0 | +7.5 ps worst | r09 |
 | clocks and port skew | ASAP7: 5% or 30 ps | pass; port skew 35 ps, clock skew 94 ps | r07 |
 | gate-level simulation | every run, synthesized and final netlist | 24 of 24 | r07 |
 | equivalence, RTL match | proved | pass | r07 |
@@ -35,30 +35,33 @@ view, with its 10% derate on timing, so every SRAM figure is an estimate.
 | outline | 2:1 at 54% starting utilization | 253.8 x 126.9 um, 53.83% | r02 |
 | keep-out | NE, W/5 x H/3, empty | 50.76 x 42.39 um, empty | `make check_floorplan` |
 | SRAM channels | >= 13 um (DR1) | 16.78 um, 14.58 um of rows | r02 |
-| SRAM clock lead at FF (DR3) | >= 45 ps | 18.6 ps least; SRAM hold met | r07, open |
+| SRAM clock lead at FF (DR3) | >= 45 ps | 51.0 ps least, extracted | r09, `make check-skew` |
 | cells | estimate 50,000 | 26,309 synthesized, 26,141 placed, 30,886 final | r01, r05, r07 |
 | Vt mix | SLVT <= 32%, RVT >= 30% | SLVT 15.1%, LVT 31.2%, RVT 53.7% | r07 |
 | scan | full scan, 9 chains | 6,479 flops, chains of 759 to 760 and 401, shift simulated | r07 |
 | IR drop | 3% per rail with 3 mW per SRAM | 1.26% (8.8 mV), an estimate | r07 |
 | power, workload | recorded | 55.1 mW, 47.9 mW of it the SRAMs' (estimate) | r07 |
-| TT leakage | before and after recovery | 1.13 mW after closure; recovery not run | r07, open |
+| TT leakage | before and after recovery | 1.131 mW before, 1.045 mW after (trial; 1.031 mW SRAM estimate) | r07, r10, open |
 | routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r07 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (hold) only | r07, open |
+| slew | 320 ps | 31 to 33 pins over, worst 338.6 ps at FF, one net | r09, open |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical (slew, one net) | r09, open |
 
 ## Status
 
 Closed: the specification, the reference model and its vectors, the RTL at
 full size (frozen), the self-checking bench, the constraints of both modes,
-the flow to a routed GDS with scan, clock tree, power grid and hand-off views,
-and a full sign-off run in both modes at SS, TT and FF. Every check of that
-run passes except hold slack, which misses by up to 8.8 ps at one scan input
-(r07).
+and the flow to a routed GDS with scan, clock tree, power grid, hold ECO and
+hand-off views. `make signoff` ran in one piece from a clean checkout of
+commit 832d586 (r09, 151 min at 8 threads). Every sign-off check of that run
+passes except slew, on one net of 102 loads in lane 1's reorder buffer. Hold
+is met at every corner in both modes, and the SRAM clock lead at FF is
+51.0 ps against 45 ps.
 
-Open, each listed in `signoff/pending` with its figure: the hold misses at
-`scan_in[4]`, for which the hold ECO stage was written but stopped in its
-incremental route (r08), so it is not yet in the chain; and the SRAM
-clock lead at FF that the project's skew check measures below the planned
-45 ps. Leakage recovery has not been run. The design is not signed off.
+Open: the slew misses, listed in `signoff/pending` with their figures. Commit
+98c962a splits such a net in the hold ECO stage, puts leakage recovery in the
+chain and fixes the floorplan check's chain trace through delay cells. That
+commit has not been routed or signed off yet. Leakage recovery ran once as a
+trial (r10). The design is not signed off.
 
 ## RTL freeze
 
@@ -84,14 +87,13 @@ bad input. It takes about 9 minutes on 8 cores.
 
 Other targets: `make flow` (synthesis to placement, timing reports and the
 picture); the stages `synth`, `scan`, `floorplan`, `pdn`, `global_place`,
-`place`, `cts`, `global_route`, `detail_route`, `eco` and `final`;
+`place`, `cts`, `global_route`, `detail_route`, `eco`, `leakage` and `final`;
 `routed_timing`; `handoff`, which collects the GDS, LEF abstract, netlist,
 SPEF, Liberty views per corner and the SDC of each mode in
 `build/flow/handoff/`; and `make signoff`, which builds all of it from a
 clean checkout, runs the sign-off command and then the project's own checks
-on the final database. `make signoff` has not yet been run in one piece from a
-clean checkout; the stages behind r07 took about two hours together on 8
-cores. A stage reruns when the content of one of its inputs changes.
+on the final database (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`).
+From a clean checkout of commit 832d586 it took 151 minutes on 8 cores (r09). A stage reruns when the content of one of its inputs changes.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts at `$FLOW_HOME` with its
