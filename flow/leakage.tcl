@@ -23,6 +23,11 @@ set setup_floor 20.0             ;# ps, at every corner
 set hold_before [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
                            [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
 set hold_floor [expr {floor(min($hold_margin, $hold_before))}]
+# Slew: a swap toward RVT weakens the driver, and sign-off read a net at
+# 339 ps against the kit's 320 ps that this flow's own extraction had put
+# lower, so a moved cell may not take any pin of a net that it drives or
+# loads above the hold ECO's split threshold of 300 ps.
+set slew_ceiling 300.0           ;# ps, at every corner
 set slew_violations [sta::max_slew_violation_count]
 set capacitance_violations [sta::max_capacitance_violation_count]
 puts [format "setup floor %.1f ps, hold floor %.1f ps" $setup_floor $hold_floor]
@@ -201,6 +206,29 @@ proc instance_slack {inst min_max} {
   return $worst
 }
 
+# Worst slew in ps over the pins of the signal nets that an instance drives
+# or loads, at any corner.
+proc instance_net_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set pin [sta::find_pin [$other getName]]
+      if {$pin eq "NULL"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  return $worst
+}
+
 # Instances of the set that lie on a path that breaks a floor, or load one
 # of its nets, where a smaller input capacitance speeds up the driver.
 proc instances_on_paths {paths swapped} {
@@ -253,7 +281,8 @@ foreach step $steps {
     sta::delays_invalid
     set broken {}
     dict for {inst old} $swapped {
-      if {[instance_slack $inst max] < $setup_floor || [instance_slack $inst min] < $hold_floor} {
+      if {[instance_slack $inst max] < $setup_floor || [instance_slack $inst min] < $hold_floor ||
+          [instance_net_slew $inst] > $slew_ceiling} {
         lappend broken $inst
       }
     }
@@ -296,7 +325,7 @@ foreach inst $candidates {
   }
 }
 set out [open $reports/swaps.txt w]
-puts $out "setup floor [format %.1f $setup_floor] ps, hold floor [format %.1f $hold_floor] ps"
+puts $out "setup floor [format %.1f $setup_floor] ps, hold floor [format %.1f $hold_floor] ps, slew ceiling [format %.1f $slew_ceiling] ps"
 puts $out "candidates [llength $candidates], held after a failed move [dict size $held]"
 puts $out [join $log \n]
 puts $out ""

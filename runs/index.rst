@@ -107,3 +107,12 @@ tree exists. Area is the standard-cell area without taps.
      -
      -
      - standard-cell leakage 0.099 to 0.014 mW
+   * - r11
+     - make signoff, slew split and leakage recovery in the chain
+     - +14.8
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 4,788
+     - SIGNOFF PASS; standard-cell leakage at SS 556 to 142 uW (flow), 0.014 mW at TT after

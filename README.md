@@ -9,15 +9,15 @@ in ASAP7 for 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
 
 ![Routed dm_top](runs/routed.png)
 
-The picture is the routed database of run r07: the SRAM row along the north
+The picture is the final database of run r11: the SRAM row along the north
 edge in four facing pairs, the keep-out in the northeast corner, the logic in
 the channels and the band below the row, and the M7 supply straps.
 
 ## Targets and results
 
-Figures come from the RTL of commit 05b2801 and the flow of commit 832d586
-(run r09, `make signoff` from a clean checkout) unless the run says
-otherwise. SRAM timing and power rest on the typical-only fakeram
+Figures come from the RTL of commit 05b2801 and the flow of the commit that
+records run r11 (`make signoff` from an empty build folder, SIGNOFF PASS)
+unless the run says otherwise. SRAM timing and power rest on the typical-only fakeram
 view, with its 10% derate on timing, so every SRAM figure is an estimate.
 
 | target | specification | measured | run |
@@ -25,43 +25,46 @@ view, with its 10% derate on timing, so every SRAM figure is an estimate.
 | amplitudes | bit-exact against the model | 12 bench runs pass, every amplitude checked | bench, gatesim |
 | throughput | 8 amplitudes per clock | 8.000 | bench workload |
 | latency | at most 262 cycles | 257 for every block | bench, all runs |
-| setup, both modes, SS and FF | >= 0 at 941 ps | +32.9 ps worst | r09 |
-| hold, both modes, SS and FF | >= 0 | +7.5 ps worst | r09 |
-| clocks and port skew | ASAP7: 5% or 30 ps | pass; port skew 35 ps, clock skew 94 ps | r07 |
-| gate-level simulation | every run, synthesized and final netlist | 24 of 24 | r07 |
-| equivalence, RTL match | proved | pass | r07 |
-| coverage | 90% of lines and branches | 100% lines, 100% branches | r06, r07 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r06, r07 |
-| outline | 2:1 at 54% starting utilization | 253.8 x 126.9 um, 53.83% | r02 |
-| keep-out | NE, W/5 x H/3, empty | 50.76 x 42.39 um, empty | `make check_floorplan` |
+| setup, both modes, SS and FF | >= 0 at 941 ps | +14.8 ps worst (func, SS) | r11 |
+| hold, both modes, SS and FF | >= 0 | +12.3 ps worst (FF) | r11 |
+| clocks and port skew | ASAP7: 5% or 30 ps | pass; port skew 38.0 ps of 47.05, clock skew 100 ps | r11 |
+| gate-level simulation | every run, synthesized and final netlist | 24 of 24 | r11 |
+| equivalence, RTL match | proved | pass | r11 |
+| coverage | 90% of lines and branches | 100% lines (255), 100% branches (116) | r11 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 12 and 106 under Status | r11 |
+| outline | 2:1 at 54% starting utilization | 253.8 x 126.9 um, 53.82% | r02, r11 |
+| keep-out | NE, W/5 x H/3, empty | 50.76 x 42.39 um, empty | r11, `make check_floorplan_final` |
 | SRAM channels | >= 13 um (DR1) | 16.78 um, 14.58 um of rows | r02 |
-| SRAM clock lead at FF (DR3) | >= 45 ps | 51.0 ps least, extracted | r09, `make check-skew` |
-| cells | estimate 50,000 | 26,309 synthesized, 26,141 placed, 30,886 final | r01, r05, r07 |
-| Vt mix | SLVT <= 32%, RVT >= 30% | SLVT 15.1%, LVT 31.2%, RVT 53.7% | r07 |
-| scan | full scan, 9 chains | 6,479 flops, chains of 759 to 760 and 401, shift simulated | r07 |
-| IR drop | 3% per rail with 3 mW per SRAM | 1.26% (8.8 mV), an estimate | r07 |
-| power, workload | recorded | 55.1 mW, 47.9 mW of it the SRAMs' (estimate) | r07 |
-| TT leakage | before and after recovery | 1.131 mW before, 1.045 mW after (trial; 1.031 mW SRAM estimate) | r07, r10, open |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r07 |
-| slew | 320 ps | 31 to 33 pins over, worst 338.6 ps at FF, one net | r09, open |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical (slew, one net) | r09, open |
+| SRAM clock lead at FF (DR3) | >= 45 ps | 50.8 ps least, extracted | r11, `make check-skew` |
+| cells | estimate 50,000 | 26,300 synthesized, 26,133 placed, 30,912 final | r11 |
+| Vt mix | SLVT <= 32%, RVT >= 30% | SLVT 0.1%, LVT 5.4%, RVT 94.5% | r11 |
+| scan | full scan, 9 chains | 6,479 flops, chains of 759 to 760 and 401, shift simulated | r11 |
+| IR drop | 3% per rail with 3 mW per SRAM | 0.71% (5.0 mV), an estimate | r11 |
+| power, workload | recorded | 54.4 mW, 47.9 mW of it the SRAMs' (estimate) | r11 |
+| leakage | recovered after timing closure | standard cells at SS 556 to 142 uW (flow); at TT 1.045 mW in all, 1.031 mW of it the SRAMs' (estimate) | r11 |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r11 |
+| slew | 320 ps | 0 pins over, worst 312.1 ps at SS | r11 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks pass, 6 not applicable) | r11 |
 
 ## Status
 
 Closed: the specification, the reference model and its vectors, the RTL at
 full size (frozen), the self-checking bench, the constraints of both modes,
-and the flow to a routed GDS with scan, clock tree, power grid, hold ECO and
-hand-off views. `make signoff` ran in one piece from a clean checkout of
-commit 832d586 (r09, 151 min at 8 threads). Every sign-off check of that run
-passes except slew, on one net of 102 loads in lane 1's reorder buffer. Hold
-is met at every corner in both modes, and the SRAM clock lead at FF is
-51.0 ps against 45 ps.
+and the flow to a routed GDS with scan, clock tree, power grid, hold ECO,
+leakage recovery and hand-off views. `make signoff` ran in one piece from an
+empty build folder (r11, 150 min at 8 threads) and `signoff run` gives
+SIGNOFF PASS in both modes at SS, TT and FF; `signoff/pending` holds no row.
+The project's own checks pass on the same database. An earlier flow ran the
+same way from a clean clone (r09, commit 832d586).
 
-Open: the slew misses, listed in `signoff/pending` with their figures. Commit
-98c962a splits such a net in the hold ECO stage, puts leakage recovery in the
-chain and fixes the floorplan check's chain trace through delay cells. That
-commit has not been routed or signed off yet. Leakage recovery ran once as a
-trial (r10). The design is not signed off.
+Open, and not misses of any bar: the worst setup path at SS (+14.8 ps) is an
+input-port path to the intake clock gate, where the flow read 6.8 ps more
+than sign-off; the worst slew (312.1 ps) is 7.9 ps under the limit. Two
+mutants survive the bench within the bar: a reorder-buffer byte-group write
+enable stuck at 1 (survivor 12) and the table-write capture condition
+inverted (survivor 106). Every SRAM figure rests on the typical-only model.
+Placement does not follow the unit plan's regions; the logic spreads along
+the SRAM row by connectivity.
 
 ## RTL freeze
 
@@ -93,7 +96,7 @@ SPEF, Liberty views per corner and the SDC of each mode in
 `build/flow/handoff/`; and `make signoff`, which builds all of it from a
 clean checkout, runs the sign-off command and then the project's own checks
 on the final database (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`).
-From a clean checkout of commit 832d586 it took 151 minutes on 8 cores (r09). A stage reruns when the content of one of its inputs changes.
+From an empty build folder it took 150 minutes on 8 cores (r11). A stage reruns when the content of one of its inputs changes.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts at `$FLOW_HOME` with its
