@@ -116,3 +116,12 @@ tree exists. Area is the standard-cell area without taps.
      - 0
      - 4,788
      - SIGNOFF PASS; standard-cell leakage at SS 556 to 142 uW (flow), 0.014 mW at TT after
+   * - r12
+     - mutant survivors, bench and mutants only
+     -
+     -
+     -
+     -
+     -
+     -
+     - both survivors look equivalent; 106 proved in a scratch run, 12 undecided

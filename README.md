@@ -62,7 +62,11 @@ input-port path to the intake clock gate, where the flow read 6.8 ps more
 than sign-off; the worst slew (312.1 ps) is 7.9 ps under the limit. Two
 mutants survive the bench within the bar: a reorder-buffer byte-group write
 enable stuck at 1 (survivor 12) and the table-write capture condition
-inverted (survivor 106). Every SRAM figure rests on the typical-only model.
+inverted (survivor 106). No test catches either, because both look
+equivalent at the ports under legal traffic (r12). Survivor 106 was proved
+equivalent in a scratch run that is not committed, and the formal check of
+survivor 12 stopped undecided, so it rests on an argument from the RTL.
+Every SRAM figure rests on the typical-only model.
 Placement does not follow the unit plan's regions; the logic spreads along
 the SRAM row by connectivity.
 
