@@ -101,4 +101,11 @@ the 20 ps floor of the leakage stage covered it. The worst slew, 312.1 ps,
 is 7.9 ps under the limit, on a pin that the ECO's 300 ps split threshold
 does not reach in the flow's own reading. Neither is a miss.
 
-Next: repeat the run from a clean checkout of the landed commit.
+A fresh clone of commit 5bd2673 then ran ``make signoff NUM_CORES=8`` in
+one piece (17:30 to 20:03, 153 min, alongside a 4-core bench run). It gave
+SIGNOFF PASS with the same figures (setup +14.8 ps, hold +12.3 ps, 54.413 mW),
+the record check matched all 17 figures of ``runs/signoff.csv``, and every
+own check passed with the same results. The databases differ from the
+working build's in a few bytes and the SPEF and GDS in their date lines; the
+timing reports and figures are equal. The lock check reads "not applicable"
+in a clone outside the working tree.

@@ -54,8 +54,9 @@ and the flow to a routed GDS with scan, clock tree, power grid, hold ECO,
 leakage recovery and hand-off views. `make signoff` ran in one piece from an
 empty build folder (r11, 150 min at 8 threads) and `signoff run` gives
 SIGNOFF PASS in both modes at SS, TT and FF; `signoff/pending` holds no row.
-The project's own checks pass on the same database. An earlier flow ran the
-same way from a clean clone (r09, commit 832d586).
+The project's own checks pass on the same database. A fresh clone of
+commit 5bd2673 repeated the whole run with the same verdict and figures
+(153 min).
 
 Open, and not misses of any bar: the worst setup path at SS (+14.8 ps) is an
 input-port path to the intake clock gate, where the flow read 6.8 ps more
