@@ -4,6 +4,7 @@ SHELL := bash
 
 # SETTINGS
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 NUM_CORES ?= 8
 BUILD ?= build/flow
 OPENROAD ?= openroad
