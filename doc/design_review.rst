@@ -109,8 +109,9 @@ run record that covers each row.
        commit is refused without setting BUSY. A commit pending when a core
        reset starts completes after it ends.
      - bench run attempting a table load during a core reset (refused,
-       flagged, BUSY clear), then loading normally after release
-     - ``test=reset_load``
+       flagged, BUSY clear), then loading normally after release, and core
+       resets that meet a pending commit on a running core
+     - ``test=reset_load``, ``test=core_reset``
    * - DR8
      - A counter read is answered one ring cycle after its flit arrives,
        before a copy started by that read can return, so every read gives the

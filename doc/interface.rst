@@ -292,7 +292,8 @@ Outcomes where requests meet:
        then idle, else flagged); the SRAMs keep their contents
    * - ring reset with a commit pending
      - the ring side drops the commit; a core write already under way may
-       still complete; BUSY reads 1 until the core's acknowledge has fallen
+       still complete; BUSY reads 1 until the core's acknowledge has fallen,
+       and WRITE_ERROR stays 0 whatever the core answers
    * - read of BLOCKS_IN or BLOCKS_OUT while the core counts
      - returns a copy that is at most 10 ring cycles old (see below)
    * - write to TABLE_DATA or TABLE_ADDR while BUSY

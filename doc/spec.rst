@@ -712,6 +712,9 @@ prints ``FIGURE latency_cycles`` in every run and
 - each reset alone in mid-traffic, with an access in the first cycle after it
   ends, and the reset lags checked,
 - a ring reset with RUN set,
+- ring resets that meet a pending table commit, on a running and on an idle
+  core, followed by a normal table load,
+- core resets that meet a pending table commit while RUN is set,
 - ring forwarding, reads and broadcast writes,
 - the counter copies after traffic stops, within their bound.
 

@@ -228,6 +228,9 @@ module dm_tb;
   int          window_last;
   int          window_beats;
 
+  bit          probe_open;                 // data misses are counted, not failed
+  int          probe_misses;
+
   // Edges after an acceptance with idx_valid low
   function automatic int choose_gap();
     if (!gap_random)
@@ -268,6 +271,8 @@ module dm_tb;
       if (!amp_valid)
         fail($sformatf("edge %0d (%0t): block %0d accepted at edge %0d, beat %0d missing (amp_valid low)",
                        t, $realtime, flight_serial[0], flight_edge[0], beat));
+      else if (probe_open && amp_start == (beat == 0) && amp_data != expected)
+        probe_misses++;
       else if (amp_start != (beat == 0) || amp_data != expected)
         fail($sformatf("edge %0d (%0t): block %0d accepted at edge %0d, beat %0d: expected start %0d data %h, got start %0d data %h",
                        t, $realtime, flight_serial[0], flight_edge[0], beat, beat == 0, expected, amp_start, amp_data));
@@ -1263,6 +1268,178 @@ module dm_tb;
     send_blocks(SET_RANDOM, 16, 1'b0);
   endtask
 
+  // RESETS WITH A COMMIT PENDING
+  function automatic logic [47:0] flit_in_reset(input int step);
+    case (step % 3)
+      0:       return make_flit(KIND_WRITE, 6'd0, REG_TABLE_WRITE, 32'h0);
+      1:       return make_flit(KIND_BROADCAST, 6'd0, REG_CTRL, 32'h1);
+      default: return make_flit(KIND_WRITE, 6'd0, REG_TABLE_ADDR, 32'h55);
+    endcase
+  endfunction
+
+  // The commit was taken at the last ring edge R. STATUS is read at R+1 to
+  // R+offset, ring_rst_n is sampled low from R+offset+1 for length edges, and
+  // the first edge after that carries first_flit.
+  task automatic ring_reset_after_commit(input int offset, input int length, input bit core_idle, input logic [47:0] first_flit);
+    for (int i = 0; i <= offset; i++) begin
+      if (i < offset) begin
+        ring_step(1'b1, make_flit(KIND_READ, 6'd0, REG_STATUS, 32'h0));
+      end else begin
+        run_steady = 1'b0;
+        ring_rst_level = 1'b0;
+        ring_step(1'b1, flit_in_reset(0));
+        run_clear_edge = ring_last_edge;
+      end
+      if (i > 0 && (ring_seen[1] !== 1'b1 || (core_idle && ring_seen[3] !== 1'b0)))
+        fail($sformatf("ring edge %0d: STATUS %h at commit + %0d, expected BUSY%s",
+                       ring_last_edge - 1, ring_seen[31:0], i, core_idle ? " and no WRITE_ERROR" : ""));
+    end
+    for (int i = 1; i < length; i++)
+      ring_step(1'b1, flit_in_reset(i));
+    ring_rst_level = 1'b1;
+    ring_step(1'b1, first_flit);
+  endtask
+
+  task automatic run_blocks(input int set, input int count, input string what);
+    set_run(KIND_WRITE);
+    send_blocks(set, count, 1'b0);
+    all_sent(200, what);
+    wait_flight_empty(400, what);
+    clear_run();
+    wait_idle_drained(20, what);
+  endtask
+
+  // Two blocks tell which word 255 the SRAMs hold, and the blocks after them
+  // are held to that word.
+  task automatic probe_word_255(output bit written);
+    set_run(KIND_WRITE);
+    probe_misses = 0;
+    probe_open = 1'b1;
+    send_blocks(SET_RANDOM, 2, 1'b0);
+    all_sent(200, "probe blocks");
+    wait_flight_empty(400, "probe blocks");
+    probe_open = 1'b0;
+    written = probe_misses == 0;
+    send_blocks(written ? SET_RANDOM : SET_SPOILED, 4, 1'b0);
+    all_sent(200, "blocks after the probe");
+    wait_flight_empty(400, "blocks after the probe");
+    clear_run();
+    wait_idle_drained(20, "blocks after the probe");
+  endtask
+
+  // Ring resets that meet a pending commit, first on a running core, then on
+  // an idle one with the reset one to seven edges after the commit.
+  task automatic run_ring_reset_commit();
+    logic [31:0] value;
+    int          edge_number;
+    int          first;
+    bit          written;
+    bit          taken;
+
+    // Running core, ring_rst_n low from the third edge after the commit
+    send_blocks(SET_RANDOM, 60, 1'b0);
+    first = accepted_total;
+    wait_accepted(first + 10, 1000, "traffic before the commit");
+    write_word(8'd255, '0);
+    ring_reset_after_commit(2, 2, 1'b0, make_flit(KIND_READ, 6'd0, REG_CTRL, 32'h0));
+    read_reset_values();
+    ready_forbidden = 1'b1;
+    wait_idle_drained(80, "drain after a ring reset with a commit pending");
+    wait_status(STATUS_BUSY, 32'h0, 10, "BUSY after a ring reset with a commit pending");
+
+    // The core refuses the word, and the dropped commit must not raise
+    // WRITE_ERROR.
+    expect_reg(REG_STATUS, 32'hF, STATUS_IDLE, "STATUS after a ring reset with a commit pending");
+    ring_idle(10);
+    check_counters(1'b1, "counters kept through a ring reset with a commit pending");
+    set_run(KIND_WRITE);
+    first = accepted_total;
+    wait_accepted(first + 10, 1000, "blocks after the refused commit");
+    blocks_queued = blocks_offered;
+    all_sent(100, "blocks after the refused commit");
+    wait_flight_empty(400, "blocks after the refused commit");
+    clear_run();
+    wait_idle_drained(20, "idle before the commits on an idle core");
+
+    // Word 255 is spoiled on entry to each pass, and the pending commit
+    // restores it. A core write already under way may complete, so both
+    // tables pass the probe.
+    write_word(8'd255, '0);
+    wait_status(STATUS_BUSY, 32'h0, 10, "spoiling word 255");
+    for (int offset = 0; offset < COMMIT_SPACING - 1; offset++) begin
+      ring_write(REG_TABLE_ADDR, 32'd255);
+      for (int k = 0; k < 4; k++)
+        ring_write(REG_TABLE_DATA + 8'(k), table_main[255][32*k +: 32]);
+      ring_write(REG_TABLE_WRITE, 32'h0);
+      ring_reset_after_commit(offset, 1 + offset % 3, 1'b1, make_flit(KIND_READ, 6'd0, REG_CTRL, 32'h0));
+      read_reset_values();
+      expect_reg(REG_STATUS, STATUS_WRITE_ERROR, 32'h0, "WRITE_ERROR after a ring reset with a commit pending");
+      wait_status(STATUS_BUSY, 32'h0, 10, "BUSY after a ring reset with a commit pending");
+      expect_reg(REG_STATUS, 32'hF, STATUS_IDLE, "STATUS after a ring reset with a commit pending");
+      probe_word_255(written);
+      $display("ring reset %0d ring cycles after the commit: word written %0d", offset + 1, written);
+
+      // From the true table, the same reset, then TABLE_ADDR at the first
+      // edge after it and a commit of the cleared data registers at the
+      // second. BUSY may still be set there, so the commit is either refused
+      // and flagged, or taken, and then it must land after any late write of
+      // the dropped commit.
+      if (!written) begin
+        write_word(8'd255, table_main[255]);
+        wait_status(STATUS_BUSY, 32'h0, 10, "restoring word 255");
+      end
+      write_word(8'd255, table_main[255]);
+      ring_reset_after_commit(offset, 1 + offset % 3, 1'b1, make_flit(KIND_WRITE, 6'd0, REG_TABLE_ADDR, 32'd255));
+      ring_write(REG_TABLE_WRITE, 32'h0);
+      wait_status(STATUS_BUSY, 32'h0, 10, "commit after a ring reset");
+      read_reg(REG_STATUS, value, edge_number);
+      taken = !value[3];
+      if ((value & 32'h7) != STATUS_IDLE)
+        fail($sformatf("ring edge %0d: STATUS %h after a commit that followed a ring reset, expected IDLE", edge_number, value));
+      $display("commit at the second edge after the ring reset: %s", taken ? "taken" : "refused");
+      expect_reg(REG_TABLE_ADDR, 32'hFFFF_FFFF, taken ? 32'h0 : 32'd255, "TABLE_ADDR after a commit that followed a ring reset");
+      expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after a ring reset");
+      if (!taken)
+        ring_write(REG_STATUS, STATUS_WRITE_ERROR);
+      run_blocks(taken ? SET_SPOILED : SET_RANDOM, 4, "blocks after a commit that followed a ring reset");
+      if (!taken) begin
+        write_word(8'd255, '0);
+        wait_status(STATUS_BUSY, 32'h0, 10, "spoiling word 255");
+      end
+    end
+
+    load_table(KIND_BROADCAST, 1'b0);
+    set_run(KIND_WRITE);
+    send_blocks(SET_RANDOM, 24, 1'b0);
+  endtask
+
+  // Commits on a running core met by a core reset, from just after the commit
+  // edge to past the acknowledge. Each completes after the reset, finds RUN
+  // set and is refused, so word 255 keeps its value.
+  task automatic run_core_reset_commit();
+    int reset_cycles;
+
+    // rst_n low for at least 20 ns
+    reset_cycles = int'($ceil(20.0 / period_ns)) + 1;
+    send_blocks(SET_RANDOM, 200, 1'b0);
+    for (int i = 0; i < 7; i++) begin
+      wait_accepted(accepted_total + 4, 200, "traffic before the commit");
+      write_word(8'd255, '0);
+      clk_cycles(3 + 3 * i);
+      accepted_at_f2 = 1'b0;
+      rst_request = 1'b0;
+      clk_cycles(reset_cycles + i);
+      rst_request = 1'b1;
+      expect_f2_acceptance("core reset with a commit pending");
+      wait_status(STATUS_BUSY | STATUS_CORE_RESET, 32'h0, 12, "commit pending at a core reset");
+      expect_reg(REG_STATUS, 32'hF, STATUS_WRITE_ERROR, "commit pending at a core reset with RUN set");
+      expect_reg(REG_TABLE_ADDR, 32'hFFFF_FFFF, 32'h0, "TABLE_ADDR after the commit");
+      ring_write(REG_STATUS, STATUS_WRITE_ERROR);
+    end
+    wait_accepted(accepted_total + 16, 1000, "blocks after the refused commits");
+    blocks_queued = blocks_offered;
+  endtask
+
   // SCENARIO
   string test;
   int    seed;
@@ -1310,6 +1487,8 @@ module dm_tb;
     window_first = 0;
     window_last = 0;
     window_beats = 0;
+    probe_open = 1'b0;
+    probe_misses = 0;
     ring_check_from = NEVER;
     ring_rst_level = 1'b0;
     ring_seen_valid = 1'b0;
@@ -1346,8 +1525,14 @@ module dm_tb;
       "edges":         run_edges();
       "reload":        run_reload();
       "ring":          run_ring();
-      "core_reset":    run_core_reset();
-      "ring_reset":    run_ring_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_core_reset_commit();
+      end
+      "ring_reset": begin
+        run_ring_reset();
+        run_ring_reset_commit();
+      end
       "spacing":       run_spacing();
       "reset_load":    run_reset_load();
       "drain":         run_drain();
