@@ -139,6 +139,7 @@ ci:
 
 include scripts/checks/checks.mk
 include flow/backend.mk
+include formal/formal.mk
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS and the hand-off views, then the

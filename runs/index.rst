@@ -125,3 +125,12 @@ tree exists. Area is the standard-cell area without taps.
      -
      -
      - both survivors look equivalent; 106 proved in a scratch run, 12 undecided
+   * - r14
+     - formal checks of the mutant survivors
+     -
+     -
+     -
+     -
+     -
+     -
+     - 106 proved equivalent for request levels of 4 clk edges or more; 12 proved at the lane, undecided at the ports

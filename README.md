@@ -64,9 +64,13 @@ than sign-off; the worst slew (312.1 ps) is 7.9 ps under the limit. Two
 mutants survive the bench within the bar: a reorder-buffer byte-group write
 enable stuck at 1 (survivor 12) and the table-write capture condition
 inverted (survivor 106). No test catches either, because both look
-equivalent at the ports under legal traffic (r12). Survivor 106 was proved
-equivalent in a scratch run that is not committed, and the formal check of
-survivor 12 stopped undecided, so it rests on an argument from the RTL.
+equivalent at the ports under legal traffic (r12). `make formal` proves
+survivor 106 equivalent for synchronized request levels of at least 4 clk
+edges, a bound that follows from the clock periods and is not itself proved,
+and survivor 12 equivalent within its lane, but the
+proof of the framer's read window that carries survivor 12 to the ports
+stays undecided, so there it still rests on the schedule in the
+specification (r14).
 Every SRAM figure rests on the typical-only model.
 Placement does not follow the unit plan's regions; the logic spreads along
 the SRAM row by connectivity.
@@ -102,11 +106,16 @@ SPEF, Liberty views per corner and the SDC of each mode in
 clean checkout, runs the sign-off command and then the project's own checks
 on the final database (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`).
 From an empty build folder it took 150 minutes on 8 cores (r11). A stage reruns when the content of one of its inputs changes.
+`make formal` runs the SymbiYosys checks of the two mutant survivors in
+`build/formal/` and fails on any failed or undecided proof. It takes about
+11 minutes on one thread and fails for now on the undecided read-window
+job of survivor 12 (r14), so it is not part of `make ci`.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts at `$FLOW_HOME` with its
 ASAP7 platform, `openroad`, `yosys` (with `read_slang`), `verilator`,
-`iverilog`, `klayout`, ImageMagick's `convert` (pictures only) and
+`iverilog`, `klayout`, ImageMagick's `convert` (pictures only),
+SymbiYosys (`sby`) with `yices-smt2` and `yosys-abc` (`make formal` only) and
 `python3`.
 
 ## Layout of the repository
@@ -120,6 +129,7 @@ ASAP7 platform, `openroad`, `yosys` (with `read_slang`), `verilator`,
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `scripts/` | floorplan, scan, reset, Vt, cell-count and skew checks, CI |
+| `formal/` | SymbiYosys checks of the mutant survivors and the writer of the mutant copies |
 | `signoff/` | `dm_top.toml` and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the layout picture |
