@@ -1160,8 +1160,9 @@ module dm_tb;
     expect_reg(REG_STATUS, 32'hF, STATUS_IDLE, "pending commit written");
 
     // Words 4n+3 for n = 63 down to 51 are read by most blocks. Each is spoiled
-    // and then restored by a commit that a short core reset meets at a later
-    // point of the handshake, three clk cycles further each time.
+    // and then restored by a commit that a core reset of the shortest legal
+    // length (20 ns) meets at a later point of the handshake, three clk cycles
+    // further each time.
     for (int i = 0; i < 13; i++) begin
       write_word(8'(255 - 4 * i), zero);
       wait_status(STATUS_BUSY, 32'h0, 10, "spoiling words");
@@ -1170,10 +1171,10 @@ module dm_tb;
       write_word(8'(255 - 4 * i), table_main[255 - 4 * i]);
       clk_cycles(3 * i);
       rst_request = 1'b0;
-      clk_cycles(4);
+      clk_cycles(int'($ceil(20.0 / period_ns)) + 1);
       rst_request = 1'b1;
-      wait_status(STATUS_BUSY | STATUS_CORE_RESET, 32'h0, 12, "commit met by a short core reset");
-      expect_reg(REG_STATUS, 32'hF, STATUS_IDLE, "commit met by a short core reset");
+      wait_status(STATUS_BUSY | STATUS_CORE_RESET, 32'h0, 12, "commit met by a core reset");
+      expect_reg(REG_STATUS, 32'hF, STATUS_IDLE, "commit met by a core reset");
     end
 
     set_run(KIND_BROADCAST);
