@@ -160,6 +160,38 @@ the write.
    * - ``schedule``
      - smtbmc yices, k-induction depth 600, 900 s
      - TIMEOUT, base case at step 245
+   * - ``schedule`` with helper assertions on the intake spacing and lane
+       pointer, the order of the due table, the slot timing of lane 6 and
+       the age of byte 22, ``slot_free`` kept (a scratch harness, not
+       committed, like the rows below)
+     - smtbmc yices, k-induction depth 8, 600 s
+     - TIMEOUT, base case passed, first induction step undecided
+   * - the same, depth 2
+     - smtbmc yices and z3, 300 s each
+     - TIMEOUT in the first induction step
+   * - the same, depth 4
+     - smtbmc yices, stopped at 420 s
+     - first induction step undecided
+   * - the same
+     - abc pdr, stopped at 420 s
+     - undecided, frame 28 when stopped
+   * - the same, all assertions joined into one output
+     - abc pdr, 300 s
+     - undecided at frame 33
+   * - helper assertions on the intake and framer alone (due table as a
+       queue with gaps of at least 8 edges, bounded by the spacing count)
+     - smtbmc yices, k-induction depth 2, 240 s
+     - TIMEOUT
+   * - the same
+     - abc pdr, 140 s
+     - undecided at frame 31
+   * - the same, with a counter per due entry in place of due minus cycle
+     - smtbmc yices, k-induction depth 2, 240 s
+     - TIMEOUT
+   * - the helper assertions in a scratch simulation with random gaps and
+       core resets, 140,000 edges
+     - Icarus Verilog
+     - no assertion failed, 481 reads of the byte (no proof)
 
 ``make formal`` from an empty ``build/formal/`` took 10 min 34 s on one
 thread, of which 601 s is the undecided ``schedule`` job, and it fails on
