@@ -125,6 +125,15 @@ tree exists. Area is the standard-cell area without taps.
      -
      -
      - both survivors look equivalent; 106 proved in a scratch run, 12 undecided
+   * - r13
+     - make signoff on a new machine, reset-and-commit tests
+     - +14.8
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 4,788
+     - SIGNOFF PASS, every figure as r11; 297 min
    * - r14
      - formal checks of the mutant survivors
      -

@@ -17,7 +17,8 @@ the channels and the band below the row, and the M7 supply straps.
 
 Figures come from the RTL of commit 05b2801 and the flow of the commit that
 records run r11 (`make signoff` from an empty build folder, SIGNOFF PASS)
-unless the run says otherwise. SRAM timing and power rest on the typical-only fakeram
+unless the run says otherwise. Run r13 repeated every figure with the
+flow of commit 5fb76cd. SRAM timing and power rest on the typical-only fakeram
 view, with its 10% derate on timing, so every SRAM figure is an estimate.
 
 | target | specification | measured | run |
@@ -56,7 +57,8 @@ empty build folder (r11, 150 min at 8 threads) and `signoff run` gives
 SIGNOFF PASS in both modes at SS, TT and FF; `signoff/pending` holds no row.
 The project's own checks pass on the same database. A fresh clone of
 commit 5bd2673 repeated the whole run with the same verdict and figures
-(153 min).
+(153 min), and so did a run on a new machine with the bench that adds resets
+meeting a pending table commit (r13, 297 min).
 
 Open, and not misses of any bar: the worst setup path at SS (+14.8 ps) is an
 input-port path to the intake clock gate, where the flow read 6.8 ps more
@@ -105,7 +107,7 @@ SPEF, Liberty views per corner and the SDC of each mode in
 `build/flow/handoff/`; and `make signoff`, which builds all of it from a
 clean checkout, runs the sign-off command and then the project's own checks
 on the final database (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`).
-From an empty build folder it took 150 minutes on 8 cores (r11). A stage reruns when the content of one of its inputs changes.
+From an empty build folder it took 150 minutes on 8 cores (r11) and 297 on a slower machine (r13). A stage reruns when the content of one of its inputs changes.
 `make formal` runs the SymbiYosys checks of the two mutant survivors in
 `build/formal/` and fails on any failed or undecided proof. It takes about
 11 minutes on one thread and fails for now on the undecided read-window
