@@ -32,7 +32,7 @@ view, with its 10% derate on timing, so every SRAM figure is an estimate.
 | gate-level simulation | every run, synthesized and final netlist | 24 of 24 | r11 |
 | equivalence, RTL match | proved | pass | r11 |
 | coverage | 90% of lines and branches | 100% lines (255), 100% branches (116) | r11 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 12 and 106 under Status | r11 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 12 and 106 under Status | r11, r13 |
 | outline | 2:1 at 54% starting utilization | 253.8 x 126.9 um, 53.82% | r02, r11 |
 | keep-out | NE, W/5 x H/3, empty | 50.76 x 42.39 um, empty | r11, `make check_floorplan_final` |
 | SRAM channels | >= 13 um (DR1) | 16.78 um, 14.58 um of rows | r02 |
@@ -45,7 +45,7 @@ view, with its 10% derate on timing, so every SRAM figure is an estimate.
 | leakage | recovered after timing closure | standard cells at SS 556 to 142 uW (flow); at TT 1.045 mW in all, 1.031 mW of it the SRAMs' (estimate) | r11 |
 | routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r11 |
 | slew | 320 ps | 0 pins over, worst 312.1 ps at SS | r11 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks pass, 6 not applicable) | r11 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks pass, 5 not applicable) | r11, r13 |
 
 ## Status
 
