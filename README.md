@@ -45,7 +45,7 @@ view, with its 10% derate on timing, so every SRAM figure is an estimate.
 | leakage | recovered after timing closure | standard cells at SS 556 to 142 uW (flow); at TT 1.045 mW in all, 1.031 mW of it the SRAMs' (estimate) | r11 |
 | routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r11 |
 | slew | 320 ps | 0 pins over, worst 312.1 ps at SS | r11 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks pass, 5 not applicable) | r11, r13 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in both; r13 with 29 checks passed and 5 not applicable | r11, r13 |
 
 ## Status
 
