@@ -167,3 +167,15 @@ $(FINAL)/dm_top.png: $(call digest,scripts/layout_picture.tcl $(FINAL)/dm_top.od
 
 .PHONY: routed_picture
 routed_picture: $(FINAL)/dm_top.png
+
+# UNIT PLACEMENT
+# Where each unit's cells landed against the floorplan areas, as a table and a
+# picture with one highlight colour per unit.
+$(FINAL)/dm_top_units.png: $(call digest,scripts/unit_placement.tcl $(FINAL)/dm_top.odb)
+	BUILD=$(BUILD) STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -gui scripts/unit_placement.tcl > $(FINAL)/units.log 2>&1
+	test -s $@
+	grep -q '^table_write ' $(FINAL)/units.log
+	convert $@ -resize 800x400 -colors 64 $(FINAL)/dm_top_units_small.png
+
+.PHONY: unit_placement
+unit_placement: $(FINAL)/dm_top_units.png

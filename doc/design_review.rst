@@ -61,7 +61,11 @@ run record that covers each row.
        enable and write-data pins.
      - hold slack at the fast corner in mode ``func`` in sign-off, and the
        SRAM clock offset script at SS and FF
-     - runs/r07: SRAM input hold met at FF in sign-off; the skew script reads an 18.6 ps lead, listed as open
+     - runs/r13: hold at the SRAM inputs at FF in sign-off, mode func,
+       +23.3 ps worst (write data), +62.2 ps on address and +85.3 ps on chip
+       enable; least SRAM clock lead at FF 50.8 ps (``make check-skew``).
+       r07 read an 18.6 ps lead, and from r09 on the clock tree stage aims at
+       55 ps
    * - DR4
      - A table load sent at the ring's full rate puts a commit every 5 ring
        cycles (four data flits and the commit). The handshake holds BUSY for
@@ -109,8 +113,10 @@ run record that covers each row.
        commit is refused without setting BUSY. A commit pending when a core
        reset starts completes after it ends.
      - bench run attempting a table load during a core reset (refused,
-       flagged, BUSY clear), then loading normally after release, and core
-       resets that meet a pending commit on a running core
+       flagged, BUSY clear), a ring reset in that core reset with a commit
+       at the first ring edge after it (refused), then loading normally
+       after release, and core resets that meet a pending commit on a
+       running core
      - ``test=reset_load``, ``test=core_reset``
    * - DR8
      - A counter read is answered one ring cycle after its flit arrives,

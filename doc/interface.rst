@@ -240,6 +240,9 @@ STATUS bits:
   the handshake has returned, and for at least 7 ring cycles after the commit.
 - CORE_RESET is 1 while the core is in reset, as seen through a synchronizer.
   It reads 1 from power-up until the first core reset has ended.
+- The synchronizers of IDLE and CORE_RESET have no reset. They follow the
+  core through a ring reset, so both bits are valid in the first ring cycle
+  after one.
 - WRITE_ERROR is set by a refused commit or by a commit that the core found
   not idle. It stays set until a write of 1 to STATUS bit 3. When that write
   and a new error meet at one edge, the error wins and the bit stays set.

@@ -143,3 +143,21 @@ tree exists. Area is the standard-cell area without taps.
      -
      -
      - 106 proved equivalent for request levels of 4 clk edges or more; 12 proved at the lane, undecided at the ports
+   * - r15
+     - unit placement of the final database
+     -
+     -
+     -
+     -
+     -
+     - 4,788
+     - loops at the channel feet, five reorder buffers in the channels, east area empty; no target affected
+   * - r16
+     - bench, coverage, mutants and gate-level runs with a ring reset in core reset
+     -
+     -
+     -
+     -
+     -
+     -
+     - new reset_load check passes, fails on a cleared CORE_RESET synchronizer; same survivors

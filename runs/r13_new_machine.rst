@@ -34,6 +34,37 @@ own checks gave the results of r11:
 - cells 26,300 synthesized and 26,133 placed,
 - port register spread 12.3 ps, least SRAM clock lead at FF 50.8 ps.
 
+Hold at the SRAM inputs (DR3), read from the per-endpoint slack lines of
+the sign-off timing run, mode func, least slack over the 1,104 SRAM input
+endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - SS
+     - TT
+     - FF
+   * - write data (1,024)
+     - +121.2 ps
+     - +58.3 ps
+     - +23.3 ps
+   * - address (64)
+     - +198.1 ps
+     - +112.7 ps
+     - +62.2 ps
+   * - chip enable (8)
+     - +249.2 ps
+     - +143.6 ps
+     - +85.3 ps
+   * - write enable (8)
+     - +262.6 ps
+     - +160.8 ps
+     - +96.9 ps
+
+The worst is the write data pin 16 of lane 5, fed from the table write
+register. Mode shift gives the same least slack at each corner.
+
 Before this run, ``.ci/run`` from a bare environment (only ``PATH`` set)
 failed at the two-instance test and the floorplan stage, because
 ``FLOW_HOME`` was not set. Both ``.ci/run`` and the Makefile now give it a

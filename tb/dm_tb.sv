@@ -1136,6 +1136,20 @@ module dm_tb;
     end
     expect_reg(REG_TABLE_ADDR, 32'hFFFF_FFFF, 32'h0, "TABLE_ADDR after refused commits");
 
+    // A ring reset clears WRITE_ERROR but must leave CORE_RESET set, so a
+    // commit at the first edge after it is still refused
+    ring_rst_level = 1'b0;
+    ring_idle(2);
+    ring_rst_level = 1'b1;
+    ring_write(REG_TABLE_WRITE, 32'h0);
+    ring_step(1'b1, make_flit(KIND_READ, 6'd0, REG_STATUS, 32'h0));
+    ring_step(1'b1, make_flit(KIND_READ, 6'd0, REG_STATUS, 32'h0));
+    if (ring_seen[3:0] !== (STATUS_CORE_RESET | STATUS_WRITE_ERROR))
+      fail($sformatf("ring edge %0d: STATUS %h after a commit at the first edge after a ring reset in core reset, expected CORE_RESET and WRITE_ERROR without BUSY",
+                     ring_last_edge - 1, ring_seen[31:0]));
+    ring_idle(1);
+    expect_reg(REG_TABLE_ADDR, 32'hFFFF_FFFF, 32'h0, "TABLE_ADDR after a refused commit after ring reset");
+
     rst_request = 1'b1;
     wait_status(STATUS_CORE_RESET | STATUS_IDLE, STATUS_IDLE, 10, "core leaving reset");
     expect_reg(REG_STATUS, 32'hF, STATUS_IDLE | STATUS_WRITE_ERROR, "WRITE_ERROR kept after release");

@@ -29,10 +29,10 @@ view, with its 10% derate on timing, so every SRAM figure is an estimate.
 | setup, both modes, SS and FF | >= 0 at 941 ps | +14.8 ps worst (func, SS) | r11 |
 | hold, both modes, SS and FF | >= 0 | +12.3 ps worst (FF) | r11 |
 | clocks and port skew | ASAP7: 5% or 30 ps | pass; port skew 38.0 ps of 47.05, clock skew 100 ps | r11 |
-| gate-level simulation | every run, synthesized and final netlist | 24 of 24 | r11 |
+| gate-level simulation | every run, synthesized and final netlist | 24 of 24 | r11, r16 |
 | equivalence, RTL match | proved | pass | r11 |
 | coverage | 90% of lines and branches | 100% lines (255), 100% branches (116) | r11 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 12 and 106 under Status | r11, r13 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 12 and 106 under Status | r11, r13, r16 |
 | outline | 2:1 at 54% starting utilization | 253.8 x 126.9 um, 53.82% | r02, r11 |
 | keep-out | NE, W/5 x H/3, empty | 50.76 x 42.39 um, empty | r11, `make check_floorplan_final` |
 | SRAM channels | >= 13 um (DR1) | 16.78 um, 14.58 um of rows | r02 |
@@ -74,8 +74,14 @@ proof of the framer's read window that carries survivor 12 to the ports
 stays undecided, so there it still rests on the schedule in the
 specification (r14).
 Every SRAM figure rests on the typical-only model.
-Placement does not follow the unit plan's regions; the logic spreads along
-the SRAM row by connectivity.
+Placement does not follow the plan's unit areas (r15, `make
+unit_placement`). The lane loops sit at the foot of their channels, five
+reorder buffers and the table write register went up into the channels, and
+the east area next to the amplitude pins holds no cells. No target is
+affected, and the amplitude outputs keep +234 ps of setup slack.
+The `core_reset` bench run applies `rst_n` pulses shorter than the 20 ns
+minimum of the interface to check the reset lags (r13). Its checks pass, but
+the run is outside the specification in that respect.
 
 ## RTL freeze
 
@@ -108,6 +114,8 @@ SPEF, Liberty views per corner and the SDC of each mode in
 clean checkout, runs the sign-off command and then the project's own checks
 on the final database (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`).
 From an empty build folder it took 150 minutes on 8 cores (r11) and 297 on a slower machine (r13). A stage reruns when the content of one of its inputs changes.
+`make unit_placement` writes a table and a picture of where each unit's
+cells landed on the final database.
 `make formal` runs the SymbiYosys checks of the two mutant survivors in
 `build/formal/` and fails on any failed or undecided proof. It takes about
 11 minutes on one thread and fails for now on the undecided read-window
