@@ -71,8 +71,11 @@ the block, so the top need not relate them. In scan shift both run at 10 ns.
 The commit spacing of a table load holds only while ``clk`` runs at its full
 rate, so tables must be loaded with ``clk`` running at 0.941 ns.
 
-*To be measured:* the clock insertion delay of ``clk`` and ``ring_clk`` at SS
-and FF, as given by the Liberty views.
+The clock insertion delay, the latest register arrival in the sign-off
+timing of run r13, is 370 ps for ``clk`` and 172 ps for ``ring_clk`` at SS,
+and 218 ps and 98 ps at FF. The Liberty views carry the block's paths with
+these delays inside, so the top balances its own tree against the views and
+not against these figures.
 
 Resets and start
 ----------------
@@ -186,9 +189,10 @@ from its M7 pins with 3 mW for each SRAM at full-rate reads. The top's own
 drop, from the bumps down to the block's M7 pins, must stay within the chip's
 budget less that 3%.
 
-*To be measured:* the power of one instance in the workload run and its drop on
-VDD and VSS. The eight SRAMs alone draw 24 mW an instance, about 1.5 W over
-the 64 instances.
+One instance draws 54.4 mW at TT in the workload run, 47.9 mW of it in the
+eight SRAMs, so the 64 instances draw about 3.5 W. Its static drop is 0.69% on
+VDD and 0.71% on VSS with 3 mW counted for each SRAM (run r11). Every SRAM
+figure rests on the typical-only SRAM model and is an estimate.
 
 Keep-out
 --------
@@ -198,8 +202,8 @@ its height, is kept free for the top. The DSP's sensor grid places a thermal
 diode and a process monitor there, beside every instance, and the top routes
 to them on any layer. The block has no cell, pin or wire on M1 to M7 in it,
 and its power straps stop at its edge. The abstract must show the keep-out
-free of obstructions on M1 to M7. *To be measured:* the keep-out's size, which
-follows from the outline fixed at RTL freeze.
+free of obstructions on M1 to M7. With the outline fixed at RTL freeze
+(253.8 x 126.9 um) the keep-out is 50.76 x 42.39 um.
 
 Scan
 ----
@@ -207,8 +211,11 @@ Scan
 Each instance has nine chains. Chains 0 to 7 shift on ``clk`` and chain 8 on
 ``ring_clk``. The top connects ``scan_in`` and ``scan_out`` to its test
 controller, holds ``scan_en`` at 0 in functional mode, and in shift holds
-``scan_en`` at 1 and both resets at 1 with both clocks at 10 ns. *To be
-measured:* the length of each chain.
+``scan_en`` at 1 and both resets at 1 with both clocks at 10 ns. Chains 0 to
+7 hold 759 or 760 flops and chain 8 holds 401, so a full load takes 760
+shift cycles. Each scan flop has only an inverted output, so a chain may
+invert its pattern, and the test program must take the inversion from the
+netlist.
 
 Hand-off views
 --------------
@@ -242,5 +249,5 @@ Hand-off views
 
 The paths of these views come from ``make`` targets, which the README names.
 Timing through the SRAMs rests on their typical-only model with a 10% derate,
-so it is an estimate in every view. Until the block signs off, the views come
-from the best routed database, and the README states what is still open.
+so it is an estimate in every view. The views come from the signed-off
+final database, and the README states what is still open.
