@@ -194,8 +194,35 @@ Stages B and D bind. B carries the read data out of the SRAM pins and through
 the entry select, and D carries the 49-bit borrow chain whose result picks the
 next address. Both want SLVT. Stage C has room to spare and stage A needs only
 a 2:1 select. The derate on clock paths below their common point is not
-counted here. *To be measured:* the clock latencies below the common point and
-the slack of each stage at the first timing after clock tree synthesis.
+counted here.
+
+The routed design has more room than these estimates. Sign-off of run r13
+gives the worst setup slack of each stage at SS in mode ``func``, over all
+eight lanes, with extracted parasitics, the clock derates and the final Vt
+mix. Leakage recovery has spent slack down toward its 20 ps floor, so these
+figures show what is left and not what the logic needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - endpoints
+     - worst slack at SS
+   * - A
+     - SRAM address and chip enable
+     - +25.4 ps, from the table write enable
+   * - A
+     - ``b_*`` context registers
+     - +201.6 ps
+   * - B
+     - ``entry``
+     - +224.4 ps (estimate, SRAM read)
+   * - C
+     - ``count``
+     - +86.4 ps
+   * - D
+     - ``outer`` and ``difference``
+     - +146.7 ps
 
 Schedule and latency
 --------------------
@@ -602,8 +629,9 @@ where the top's M8 straps cross the block's M7 straps, taken every 20 um along
 each M7 strap and never as a whole strap. The limit is a static drop of 3% per
 rail, with 3 mW added for each SRAM at full-rate reads (24 mW for the eight),
 on top of the workload's power. The drops of the levels add up, so the 3% is
-this block's share of the chip's budget, counted from its M7 pins. *To be
-measured:* the logic power of the workload run and the drop on VDD and VSS.
+this block's share of the chip's budget, counted from its M7 pins. In run
+r11 the workload drew 54.4 mW at TT, 6.5 mW of it in the logic and 47.9 mW in
+the SRAMs (an estimate), and the drop was 0.69% on VDD and 0.71% on VSS.
 
 Clock tree
 ----------
@@ -619,8 +647,15 @@ before the derates on the clock paths take part of it. Hold buffers on the
 address, enable and write-data pins close what is left, and each channel keeps
 room for about 80 delay cells. The read-data paths gain the offset, and the
 address and write-data paths have the slack to give (section Stage budgets).
-*To be measured:* the offset at SS and FF and the hold buffers per channel
-after repair.
+On the final database of run r13 the SRAM clock pins lead their lane
+registers by 94 to 190 ps at SS and by 50.8 to 113 ps at FF, the least in
+lane 5. No hold buffer drives an SRAM pin, because the lead covers the SRAM
+input hold by itself (+23.3 ps worst at FF). The design holds 2,992 hold
+buffers (BUFx2). 2,125 of them drive a scan input, 657 drive another hold
+buffer and 210 drive only functional inputs, so nearly all of them serve the
+shift paths between neighbouring scan flops on different branches of the
+tree. By area: 1,532 in
+the band, and 33, 267, 668 and 492 in channels 0 to 3.
 
 ``ring_clk`` has its own small tree in the ring slave.
 
@@ -679,14 +714,22 @@ and after the swap.
      - after closure
      - after recovery
    * - SLVT share
-     - to be measured
-     - to be measured
+     - 15.1%
+     - 0.1%
    * - RVT share
-     - to be measured
-     - to be measured
-   * - TT leakage (mW)
-     - to be measured
-     - to be measured
+     - 53.7%
+     - 94.5%
+   * - TT leakage, standard cells (mW)
+     - 0.099
+     - 0.014
+   * - TT leakage with the SRAMs (mW, estimate)
+     - 1.131
+     - 1.045
+
+The shares are those of the leakage stage's own report over 30,912 cells.
+The leakage comes from ``signoff run --only power`` on the hold ECO database
+of the r13 build (before) and from the full sign-off of r13 (after), see
+run r17.
 
 Verification
 ------------

@@ -161,3 +161,12 @@ tree exists. Area is the standard-cell area without taps.
      -
      -
      - new reset_load check passes, fails on a cleared CORE_RESET synchronizer; same survivors
+   * - r17
+     - figures of the specification, read from the r13 build
+     - +14.8
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 4,788
+     - TT leakage 1.131 to 1.045 mW; 2,992 hold buffers, about 2,800 on shift paths

@@ -80,6 +80,28 @@ foreach unit [lsort -dictionary [dict keys $units]] {
   puts $line
 }
 
+# HOLD BUFFERS
+# Each hold buffer by area and by what it drives
+foreach inst [$block getInsts] {
+  if {![regexp {^hold\d+$} [$inst getName]]} continue
+  set box [$inst getBBox]
+  dict incr hold_areas [area_of [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set loads {}
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$term isInputSignal]} continue
+    if {[regexp {^hold\d+$} [[$term getInst] getName]]} {
+      lappend loads hold
+    } elseif {[[$term getMTerm] getName] eq "SI"} {
+      lappend loads scan
+    } else {
+      lappend loads functional
+    }
+  }
+  dict incr hold_loads [join [lsort -unique $loads] +]
+}
+puts "hold buffers by area: [lsort -stride 2 $hold_areas]"
+puts "hold buffers by load: [lsort -stride 2 $hold_loads]"
+
 # PICTURE
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false

@@ -1,0 +1,78 @@
+r17: figures of the specification measured on the r13 build
+============================================================
+
+The specification still listed figures as to be measured. They were read
+from the databases and reports of the r13 build, whose sign-off figures
+equal r11's, and nothing was built again.
+
+TT leakage before recovery came from ``signoff run signoff/dm_top.toml -D
+stage=eco --only power -j 4`` on the hold ECO database (6 min 23 s)::
+
+    PASS  power        4 of 4 items passed, 378 s
+            note: the power of fakeram_256x128 is only what Liberty and power.macro_mw state, if anything,
+              so power and IR drop are estimates
+    figures: power_mw=55.112
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - hold ECO database
+     - final database
+   * - SLVT / RVT share (leakage stage report)
+     - 15.1% / 53.7%
+     - 0.1% / 94.5%
+   * - TT leakage, standard cells
+     - 0.099 mW
+     - 0.014 mW
+   * - TT leakage with the SRAMs (estimate)
+     - 1.131 mW
+     - 1.045 mW
+   * - workload power at TT (estimate)
+     - 55.11 mW
+     - 54.41 mW
+
+The worst setup slack of each lane stage at SS, mode func, is read from the
+per-endpoint slack lines of the r13 sign-off timing run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, endpoints
+     - endpoints
+     - worst slack
+   * - A, SRAM address and chip enable
+     - 72
+     - +25.4 ps, from ``u_table_write/table_write_enable``
+   * - A, ``b_*`` registers
+     - 1,120
+     - +201.6 ps
+   * - B, ``entry``
+     - 512
+     - +224.4 ps
+   * - C, ``count``
+     - 784
+     - +86.4 ps
+   * - D, ``outer`` and ``difference``
+     - 800
+     - +146.7 ps
+
+The SRAM clock lead over the lane registers, from ``make check-skew`` on
+the final database, is 94.2 to 190.2 ps at SS and 50.8 to 112.6 ps at FF.
+
+``make unit_placement`` on the final database counts 2,992 hold buffers
+(all BUFx2, named ``hold*``)::
+
+    hold buffers by area: band 1532 channel0 33 channel1 267 channel2 668 channel3 492
+    hold buffers by load: functional 210 functional+hold 1 functional+scan 40 hold 656 scan 2085
+
+A query by hand of the drivers of the SRAM input pins (not in the
+repository) found no hold buffer among them: 679 placement repair buffers,
+425 logic cells and flops, and the eight SRAM clock buffers.
+
+So about 2,800 hold buffers, 9% of the final cells, exist for the shift
+paths between neighbouring scan flops, where the flops sit on different
+branches of the tree (clock skew 100 ps). Stitching the chains after the
+tree, in the order of clock arrival within each area, would remove most of
+them. It was not tried, because it needs a new tree, route and ECO, and no
+target is missed.

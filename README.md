@@ -82,6 +82,10 @@ affected, and the amplitude outputs keep +234 ps of setup slack.
 The `core_reset` bench run applies `rst_n` pulses shorter than the 20 ns
 minimum of the interface to check the reset lags (r13). Its checks pass, but
 the run is outside the specification in that respect.
+About 2,800 of the 2,992 hold buffers serve scan shift paths between flops
+on different branches of the tree (r17). Stitching the chains in the order
+of clock arrival after the tree would remove most of them, and was not
+tried.
 
 ## RTL freeze
 
@@ -115,7 +119,8 @@ clean checkout, runs the sign-off command and then the project's own checks
 on the final database (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`).
 From an empty build folder it took 150 minutes on 8 cores (r11) and 297 on a slower machine (r13). A stage reruns when the content of one of its inputs changes.
 `make unit_placement` writes a table and a picture of where each unit's
-cells landed on the final database.
+cells landed on the final database, and counts the hold buffers by area and
+load.
 `make formal` runs the SymbiYosys checks of the two mutant survivors in
 `build/formal/` and fails on any failed or undecided proof. It takes about
 11 minutes on one thread and fails for now on the undecided read-window
