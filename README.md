@@ -107,7 +107,9 @@ the two-instance start test, the flow through placement, the floorplan and
 scan check with its own failing case, `signoff run --early` on the placed
 database, and the project's own checks (four-state reset, scan shift through
 every chain, Vt mix and cell counts), each of which is also shown to fail on a
-bad input. It takes about 9 minutes on 8 cores.
+bad input. From an empty build folder it takes 18 to 22 minutes on 8 cores,
+most of it in the flow through placement (12 minutes) and the bench,
+coverage and mutant step (5 minutes).
 
 Other targets: `make flow` (synthesis to placement, timing reports and the
 picture); the stages `synth`, `scan`, `floorplan`, `pdn`, `global_place`,
