@@ -42,7 +42,7 @@ view, with its 10% derate on timing, so every SRAM figure is an estimate.
 | scan | full scan, 9 chains | 6,479 flops, chains of 759 to 760 and 401, shift simulated | r11 |
 | IR drop | 3% per rail with 3 mW per SRAM | 0.71% (5.0 mV), an estimate | r11 |
 | power, workload | recorded | 54.4 mW, 47.9 mW of it the SRAMs' (estimate) | r11 |
-| leakage | recovered after timing closure | standard cells at SS 556 to 142 uW (flow); at TT 1.045 mW in all, 1.031 mW of it the SRAMs' (estimate) | r11 |
+| leakage | TT before and after recovery | 1.131 to 1.045 mW at TT, of which standard cells 0.099 to 0.014 mW and the SRAMs 1.031 mW (estimate); standard cells at SS 556 to 142 uW (flow) | r11, r17 |
 | routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r11 |
 | slew | 320 ps | 0 pins over, worst 312.1 ps at SS | r11 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS in both; r13 with 29 checks passed and 5 not applicable | r11, r13 |
@@ -58,7 +58,9 @@ SIGNOFF PASS in both modes at SS, TT and FF; `signoff/pending` holds no row.
 The project's own checks pass on the same database. A fresh clone of
 commit 5bd2673 repeated the whole run with the same verdict and figures
 (153 min), and so did a run on a new machine with the bench that adds resets
-meeting a pending table commit (r13, 297 min).
+meeting a pending table commit (r13, 297 min). The bench has since gained
+a commit at the first ring edge after a ring reset in core reset, and passes
+on the RTL and on both netlists with the same coverage and survivors (r16).
 
 Open, and not misses of any bar: the worst setup path at SS (+14.8 ps) is an
 input-port path to the intake clock gate, where the flow read 6.8 ps more
