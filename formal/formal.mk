@@ -12,7 +12,10 @@ $(FORMAL)/mutants/dm_rob_mutant.sv: formal/mutate.py rtl/dm_rob.sv
 	formal/mutate.py 12 $(@D)
 
 # job:task:expected status. table_write:hold2 must fail, because two edges
-# per request level are too few for the mutant. schedule has no task.
+# per request level are too few for the mutant. Each schedule entry task
+# proves the facts of one due table entry of the framer.
+SCHEDULE_ENTRIES = 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
+
 FORMAL_CHECKS = \
 	ring_staging:prove:PASS \
 	ring_staging:cover:PASS \
@@ -22,7 +25,11 @@ FORMAL_CHECKS = \
 	lane_rob:lemma:PASS \
 	lane_rob:miter:PASS \
 	lane_rob:cover:PASS \
-	schedule::PASS
+	schedule:intake:PASS \
+	schedule:framer:PASS \
+	$(foreach entry,$(SCHEDULE_ENTRIES),schedule:entry$(entry):PASS) \
+	schedule:lane:PASS \
+	schedule:window:PASS
 
 # Every check runs, and the target fails if any status differs from the
 # expected one, which includes TIMEOUT, UNKNOWN and ERROR.

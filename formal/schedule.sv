@@ -104,4 +104,67 @@ module schedule (
     if (!core_reset && read_request[6] && {read_slot, read_byte} == 5'd22)
       read_in_window: assert (live && age >= 6'd32 && age <= 6'd35);
 
+  // GUARANTEES OF THE OTHER TASKS
+  // The intake, framer and lane tasks assert these flags on the same modules
+  // and the same monitor, so assuming them here drops no trace of the three
+  // modules.
+  wire       group_write;
+  wire       group_read;
+  wire [8:0] class_age;
+  wire [8:0] class_age_prev;
+  wire [8:0] lane_class_age;
+  wire [8:0] lane_class_age_prev;
+  wire       monitor_live;
+  wire [5:0] monitor_age;
+  wire       spacing_held;
+  wire       lane_spacing_held;
+  wire       class_match;
+  wire       class_spacing_held;
+  wire       read_timed;
+  wire       write_timed;
+
+  assign group_write = rob_write_enable && {rob_write_slot, rob_write_byte} == 5'd22;
+  assign group_read = !core_reset && read_request[6] && {read_slot, read_byte} == 5'd22;
+
+  schedule_monitor u_monitor (
+    .clk                 (clk),
+    .core_reset          (core_reset),
+    .dispatch_valid      (dispatch_valid),
+    .lane_dispatch       (dispatch[6]),
+    .group_write         (group_write),
+    .group_read          (group_read),
+    .since               (),
+    .block_count         (),
+    .lane_count          (),
+    .lane_ages           (),
+    .class_age           (class_age),
+    .class_age_prev      (class_age_prev),
+    .lane_class_age      (lane_class_age),
+    .lane_class_age_prev (lane_class_age_prev),
+    .live                (monitor_live),
+    .age                 (monitor_age),
+    .spacing_held        (spacing_held),
+    .lane_spacing_held   (lane_spacing_held),
+    .class_match         (class_match),
+    .class_spacing_held  (class_spacing_held),
+    .read_timed          (read_timed),
+    .write_timed         (write_timed)
+  );
+
+  always @* if (started && !core_reset) assume (spacing_held);
+  always @* if (started && !core_reset) assume (lane_spacing_held);
+  always @* if (started && !core_reset) assume (class_match);
+  always @* if (started && !core_reset) assume (class_spacing_held);
+  always @* if (started && !core_reset) assume (read_timed);
+  always @* if (started && !core_reset) assume (write_timed);
+
+  // INDUCTION STRENGTHENING
+  wire [9:0] class_gap;
+
+  assign class_gap = {1'b0, class_age} + 10'd256;
+
+  always @* if (started) same_write: assert (monitor_live == live && (!live || monitor_age == age));
+  always @* if (started) same_class: assert (lane_class_age == class_age && lane_class_age_prev == class_age_prev);
+  always @* if (started) class_prev_gap: assert (class_age_prev == 9'd511 || {1'b0, class_age_prev} >= class_gap);
+
 endmodule

@@ -170,3 +170,12 @@ tree exists. Area is the standard-cell area without taps.
      - 0
      - 4,788
      - TT leakage 1.131 to 1.045 mW; 2,992 hold buffers, about 2,800 on shift paths
+   * - r18
+     - formal checks of the mutant survivors, read window by module tasks
+     -
+     -
+     -
+     -
+     -
+     -
+     - all 44 checks of make formal pass in 3 min 19 s; joins between the tasks argued, not tool-checked

@@ -70,11 +70,13 @@ enable stuck at 1 (survivor 12) and the table-write capture condition
 inverted (survivor 106). No test catches either, because both look
 equivalent at the ports under legal traffic (r12). `make formal` proves
 survivor 106 equivalent for synchronized request levels of at least 4 clk
-edges, a bound that follows from the clock periods and is not itself proved,
-and survivor 12 equivalent within its lane, but the
-proof of the framer's read window that carries survivor 12 to the ports
-stays undecided, so there it still rests on the schedule in the
-specification (r14).
+edges, a bound that follows from the clock periods and is not itself proved
+(r14). For survivor 12 it proves the two reorder buffers equal for reads up
+to 35 edges after a write (r14), and that the framer reads that byte only 32
+to 35 edges after the lane wrote it (r18). The second proof is split into
+module tasks whose assume-guarantee joins, and the step from both proofs to
+the ports of `dm_top`, are argued in the run records and not checked by a
+tool.
 Every SRAM figure rests on the typical-only model.
 Placement does not follow the plan's unit areas (r15, `make
 unit_placement`). The lane loops sit at the foot of their channels, five
@@ -126,9 +128,10 @@ From an empty build folder it took 150 minutes on 8 cores (r11) and 297 on a slo
 cells landed on the final database, and counts the hold buffers by area and
 load.
 `make formal` runs the SymbiYosys checks of the two mutant survivors in
-`build/formal/` and fails on any failed or undecided proof. It takes about
-11 minutes on one thread and fails for now on the undecided read-window
-job of survivor 12 (r14), so it is not part of `make ci`.
+`build/formal/` and fails on any failed or undecided proof. All 44 checks
+pass in about 3.5 minutes on one thread (r18). They are not part of
+`make ci`, which they would take past 20 minutes, and the RTL they read is
+frozen.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts at `$FLOW_HOME` with its
