@@ -169,7 +169,7 @@ tree exists. Area is the standard-cell area without taps.
      - 0
      - 0
      - 4,788
-     - TT leakage 1.131 to 1.045 mW; 2,992 hold buffers, about 2,800 on shift paths
+     - TT leakage 1.131 to 1.045 mW; 2,992 hold buffers, about 2,800 on shift paths, about 1,100 no longer needed
    * - r18
      - formal checks of the mutant survivors, read window by module tasks
      -

@@ -70,9 +70,47 @@ A query by hand of the drivers of the SRAM input pins (not in the
 repository) found no hold buffer among them: 679 placement repair buffers,
 425 logic cells and flops, and the eight SRAM clock buffers.
 
-So about 2,800 hold buffers, 9% of the final cells, exist for the shift
-paths between neighbouring scan flops, where the flops sit on different
-branches of the tree (clock skew 100 ps). Stitching the chains after the
-tree, in the order of clock arrival within each area, would remove most of
-them. It was not tried, because it needs a new tree, route and ECO, and no
-target is missed.
+So about 2,800 hold buffers, 9% of the final cells, sit on scan shift paths.
+They come from the repair after the tree. With placement parasitics and the
+flops still LVT, 2,179 endpoints there were below the 10 ps hold margin at
+FF (the repair log reports -56.9 ps at worst), and 2,761 buffers were
+inserted::
+
+    [INFO RSZ-0046] Found 2179 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2761 hold buffers.
+
+Global route and the ECO added 162 and 127 more. Chain order is not the
+cause. A second query by hand (not in the repository) on the final
+database, mode shift at FF with the extracted SPEF, compared the clock
+arrivals of each scan flop and the flop that feeds its scan input. For 93%
+of the 6,470 pairs they differ by less than 10 ps, and for 86% of the pairs
+behind a hold buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - capture minus launch arrival
+     - pairs without a hold buffer
+     - pairs with one
+   * - -40 to -10 ps
+     - 141
+     - 84
+   * - -10 to 0 ps
+     - 2,249
+     - 755
+   * - 0 to 10 ps
+     - 1,956
+     - 1,064
+   * - 10 to 40 ps
+     - 1
+     - 220
+
+The same query took each buffered scan input's hold slack less the delay of
+its hold buffers, as an estimate of the slack without them. Of the 2,125,
+1,166 would keep at least the 10 ps margin, 605 would keep 0 to 10 ps and
+354 would miss. Leakage recovery moved 6,460 flops from LVT to RVT after the
+repair, and the slower clock-to-output of RVT flops is the likely reason why
+half of the buffers are no longer needed. A pass after leakage recovery that
+removes each hold buffer whose path keeps the margin at both corners without
+it, followed by an ECO route, would take out about 1,100 of them. It was not
+tried, because it needs another detailed route and no target is missed.

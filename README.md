@@ -86,10 +86,11 @@ affected, and the amplitude outputs keep +234 ps of setup slack.
 The `core_reset` bench run applies `rst_n` pulses shorter than the 20 ns
 minimum of the interface to check the reset lags (r13). Its checks pass, but
 the run is outside the specification in that respect.
-About 2,800 of the 2,992 hold buffers serve scan shift paths between flops
-on different branches of the tree (r17). Stitching the chains in the order
-of clock arrival after the tree would remove most of them, and was not
-tried.
+About 2,800 of the 2,992 hold buffers serve scan shift paths. They were
+inserted after the tree, before leakage recovery made the flops RVT, and an
+estimate on the final database finds about 1,100 of them no longer needed
+for the 10 ps hold margin (r17). Removing them needs an ECO route and was
+not tried.
 
 ## RTL freeze
 
