@@ -62,35 +62,37 @@ meeting a pending table commit (r13, 297 min). The bench has since gained
 a commit at the first ring edge after a ring reset in core reset, and passes
 on the RTL and on both netlists with the same coverage and survivors (r16).
 
-Open, and not misses of any bar: the worst setup path at SS (+14.8 ps) is an
-input-port path to the intake clock gate, where the flow read 6.8 ps more
-than sign-off; the worst slew (312.1 ps) is 7.9 ps under the limit. Two
-mutants survive the bench within the bar: a reorder-buffer byte-group write
-enable stuck at 1 (survivor 12) and the table-write capture condition
-inverted (survivor 106). No test catches either, because both look
-equivalent at the ports under legal traffic (r12). `make formal` proves
-survivor 106 equivalent for synchronized request levels of at least 4 clk
-edges, a bound that follows from the clock periods and is not itself proved
-(r14). For survivor 12 it proves the two reorder buffers equal for reads up
-to 35 edges after a write (r14), and that the framer reads that byte only 32
-to 35 edges after the lane wrote it (r18). The second proof is split into
-module tasks whose assume-guarantee joins, and the step from both proofs to
-the ports of `dm_top`, are argued in the run records and not checked by a
-tool.
-Every SRAM figure rests on the typical-only model.
-Placement does not follow the plan's unit areas (r15, `make
-unit_placement`). The lane loops sit at the foot of their channels, five
-reorder buffers and the table write register went up into the channels, and
-the east area next to the amplitude pins holds no cells. No target is
-affected, and the amplitude outputs keep +234 ps of setup slack.
-The `core_reset` bench run applies `rst_n` pulses shorter than the 20 ns
-minimum of the interface to check the reset lags (r13). Its checks pass, but
-the run is outside the specification in that respect.
-About 2,800 of the 2,992 hold buffers serve scan shift paths. They were
-inserted after the tree, before leakage recovery made the flops RVT, and an
-estimate on the final database finds about 1,100 of them no longer needed
-for the 10 ps hold margin (r17). Removing them needs an ECO route and was
-not tried.
+Open, and not misses of any bar:
+
+- The worst setup path at SS (+14.8 ps) is an input-port path to the intake
+  clock gate, where the flow read 6.8 ps more than sign-off. The worst slew
+  (312.1 ps) is 7.9 ps under the limit.
+- Two mutants survive the bench within the bar: a reorder-buffer byte-group
+  write enable stuck at 1 (survivor 12) and the table-write capture
+  condition inverted (survivor 106). No test catches either, because both
+  look equivalent at the ports under legal traffic (r12). `make formal`
+  proves survivor 106 equivalent for synchronized request levels of at
+  least 4 clk edges, a bound that follows from the clock periods and is not
+  itself proved (r14). For survivor 12 it proves the two reorder buffers
+  equal for reads up to 35 edges after a write (r14), and that the framer
+  reads that byte only 32 to 35 edges after the lane wrote it (r18). The
+  second proof is split into module tasks whose assume-guarantee joins, and
+  the step from both proofs to the ports of `dm_top`, are argued in the run
+  records and not checked by a tool.
+- Every SRAM figure rests on the typical-only model.
+- Placement does not follow the plan's unit areas (r15, `make
+  unit_placement`). The lane loops sit at the foot of their channels, five
+  reorder buffers and the table write register went up into the channels,
+  and the east area next to the amplitude pins holds no cells. No target is
+  affected, and the amplitude outputs keep +234 ps of setup slack.
+- The `core_reset` bench run applies `rst_n` pulses shorter than the 20 ns
+  minimum of the interface to check the reset lags (r13). Its checks pass,
+  but the run is outside the specification in that respect.
+- About 2,800 of the 2,992 hold buffers serve scan shift paths. They were
+  inserted after the tree, before leakage recovery made the flops RVT, and
+  an estimate on the final database finds about 1,100 of them no longer
+  needed for the 10 ps hold margin (r17). Removing them needs an ECO route
+  and was not tried.
 
 ## RTL freeze
 
