@@ -110,7 +110,7 @@ its hold buffers, as an estimate of the slack without them. Of the 2,125,
 1,166 would keep at least the 10 ps margin, 605 would keep 0 to 10 ps and
 354 would miss. Leakage recovery moved 6,460 flops from LVT to RVT after the
 repair, and the slower clock-to-output of RVT flops is the likely reason why
-half of the buffers are no longer needed. A pass after leakage recovery that
+about 1,100 of the buffers are no longer needed. A pass after leakage recovery that
 removes each hold buffer whose path keeps the margin at both corners without
 it, followed by an ECO route, would take out about 1,100 of them. It was not
 tried, because it needs another detailed route and no target is missed.
