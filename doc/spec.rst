@@ -656,7 +656,8 @@ buffer and 210 drive only functional inputs, so nearly all of them serve the
 shift paths. By area: 1,532 in the band, and 33, 267, 668 and 492 in
 channels 0 to 3. They were inserted after the tree, while the flops were
 still LVT. On the final database, with RVT flops, about 1,100 of them are no
-longer needed to keep the 10 ps hold margin (run r17).
+longer needed to keep the 10 ps hold margin (run r17). Removing them halved
+the hold margin at FF for 2.5% of the cell area, so they stay (run r19).
 
 ``ring_clk`` has its own small tree in the ring slave.
 

@@ -179,3 +179,12 @@ tree exists. Area is the standard-cell area without taps.
      -
      -
      - all 44 checks of make formal pass in 3 min 19 s; joins between the tasks argued, not tool-checked
+   * - r19
+     - trial: hold buffer removal after leakage recovery, routed again
+     - +12.3
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 4,671
+     - SIGNOFF PASS with 1,615 fewer buffers, but half the hold margin; not adopted

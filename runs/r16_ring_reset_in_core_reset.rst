@@ -46,5 +46,5 @@ lock,design,bench,coverage,mutants -j 8`` (5 min 9 s) passed:
      - 24 of 24
      - 24 of 24 (``--only gatesim -j 8``, 5 min 34 s)
 
-The final netlist is r13's. The full sign-off run was not repeated for this
-bench change.
+The final netlist is r13's. A full ``signoff run`` on the r13 databases
+with this bench followed in r19 and gave SIGNOFF PASS.

@@ -112,5 +112,5 @@ its hold buffers, as an estimate of the slack without them. Of the 2,125,
 repair, and the slower clock-to-output of RVT flops is the likely reason why
 about 1,100 of the buffers are no longer needed. A pass after leakage recovery that
 removes each hold buffer whose path keeps the margin at both corners without
-it, followed by an ECO route, would take out about 1,100 of them. It was not
-tried, because it needs another detailed route and no target is missed.
+it, followed by an ECO route, would take out about 1,100 of them. Run r19
+tried such a pass and did not adopt it.

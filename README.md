@@ -45,7 +45,7 @@ view, with its 10% derate on timing, so every SRAM figure is an estimate.
 | leakage | TT before and after recovery | 1.131 to 1.045 mW at TT, of which standard cells 0.099 to 0.014 mW and the SRAMs 1.031 mW (estimate); standard cells at SS 556 to 142 uW (flow) | r11, r17 |
 | routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r11 |
 | slew | 320 ps | 0 pins over, worst 312.1 ps at SS | r11 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS in both; r13 with 29 checks passed and 5 not applicable | r11, r13 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in both; r13 and r19 with 29 checks passed and 5 not applicable | r11, r13, r19 |
 
 ## Status
 
@@ -61,6 +61,8 @@ commit 5bd2673 repeated the whole run with the same verdict and figures
 meeting a pending table commit (r13, 297 min). The bench has since gained
 a commit at the first ring edge after a ring reset in core reset, and passes
 on the RTL and on both netlists with the same coverage and survivors (r16).
+A full `signoff run` on the r13 databases with that bench gave SIGNOFF PASS
+with every recorded figure (r19).
 
 Open, and not misses of any bar:
 
@@ -91,8 +93,10 @@ Open, and not misses of any bar:
 - About 2,800 of the 2,992 hold buffers serve scan shift paths. They were
   inserted after the tree, before leakage recovery made the flops RVT, and
   an estimate on the final database finds about 1,100 of them no longer
-  needed for the 10 ps hold margin (r17). Removing them needs an ECO route
-  and was not tried.
+  needed for the 10 ps hold margin (r17). A stage that removed 1,615 of
+  them and routed the block again signed off, but it left hold at FF at
+  +6.3 ps against +12.3 ps for 2.5% of cell area, so it was not adopted
+  (r19).
 
 ## RTL freeze
 
