@@ -188,3 +188,12 @@ tree exists. Area is the standard-cell area without taps.
      - 0
      - 4,671
      - SIGNOFF PASS with 1,615 fewer buffers, but half the hold margin; not adopted
+   * - r20
+     - bench, gate-level runs and sign-off with core resets of legal length
+     - +14.8
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 4,788
+     - SIGNOFF PASS on the r13 databases; same coverage and survivors

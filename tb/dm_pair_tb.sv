@@ -371,7 +371,7 @@ module dm_pair_tb;
     @(negedge clk);
     rst_request[0] = 1'b0;
     rst_request[1] = 1'b0;
-    repeat (12)
+    repeat (int'($ceil(20.0 / period_ns)) + 1)
       @(negedge clk);
     rst_request[0] = 1'b1;
     @(negedge clk);

@@ -964,7 +964,7 @@ module dm_tb;
   endtask
 
   // Core resets in back-to-back traffic: a long one whose e0 is an acceptance
-  // edge, a one-edge pulse whose e1 is one, and a short one at a seeded point.
+  // edge, a pulse of the least legal length whose e1 is one, and a seeded one.
   task automatic core_reset_at(input int after, input int offset, input int length);
     wait_accepted(accepted_total + after, 2000, "traffic before a core reset");
     accepted_at_f2 = 1'b0;
@@ -984,6 +984,8 @@ module dm_tb;
   endtask
 
   task automatic run_core_reset();
+    int shortest;
+
     start(KIND_BROADCAST);
     send_blocks(SET_RANDOM, 400, 1'b0);
 
@@ -998,10 +1000,12 @@ module dm_tb;
     expect_f2_acceptance("long core reset");
     wait_status(STATUS_CORE_RESET, 32'h0, 6, "CORE_RESET after release");
 
-    core_reset_at(30, INDEX_SPACING - 1, 1);
-    expect_f2_acceptance("one-edge core reset");
+    // rst_n low for at least 20 ns
+    shortest = int'($ceil(20.0 / period_ns)) + 1;
+    core_reset_at(30, INDEX_SPACING - 1, shortest);
+    expect_f2_acceptance("shortest core reset");
 
-    core_reset_at(20 + random_below(40), 1 + random_below(7), 2 + random_below(20));
+    core_reset_at(20 + random_below(40), 1 + random_below(7), shortest + random_below(20));
     expect_f2_acceptance("seeded core reset");
 
     wait_accepted(accepted_total + 20, 1000, "after the core resets");

@@ -29,10 +29,10 @@ view, with its 10% derate on timing, so every SRAM figure is an estimate.
 | setup, both modes, SS and FF | >= 0 at 941 ps | +14.8 ps worst (func, SS) | r11 |
 | hold, both modes, SS and FF | >= 0 | +12.3 ps worst (FF) | r11 |
 | clocks and port skew | ASAP7: 5% or 30 ps | pass; port skew 38.0 ps of 47.05, clock skew 100 ps | r11 |
-| gate-level simulation | every run, synthesized and final netlist | 24 of 24 | r11, r16 |
+| gate-level simulation | every run, synthesized and final netlist | 24 of 24 | r11, r16, r20 |
 | equivalence, RTL match | proved | pass | r11 |
 | coverage | 90% of lines and branches | 100% lines (255), 100% branches (116) | r11 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 12 and 106 under Status | r11, r13, r16 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 12 and 106 under Status | r11, r13, r16, r20 |
 | outline | 2:1 at 54% starting utilization | 253.8 x 126.9 um, 53.82% | r02, r11 |
 | keep-out | NE, W/5 x H/3, empty | 50.76 x 42.39 um, empty | r11, `make check_floorplan_final` |
 | SRAM channels | >= 13 um (DR1) | 16.78 um, 14.58 um of rows | r02 |
@@ -45,7 +45,7 @@ view, with its 10% derate on timing, so every SRAM figure is an estimate.
 | leakage | TT before and after recovery | 1.131 to 1.045 mW at TT, of which standard cells 0.099 to 0.014 mW and the SRAMs 1.031 mW (estimate); standard cells at SS 556 to 142 uW (flow) | r11, r17 |
 | routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r11 |
 | slew | 320 ps | 0 pins over, worst 312.1 ps at SS | r11 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS in both; r13 and r19 with 29 checks passed and 5 not applicable | r11, r13, r19 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in both; r13, r19 and r20 with 29 checks passed and 5 not applicable | r11, r13, r19, r20 |
 
 ## Status
 
@@ -62,7 +62,9 @@ meeting a pending table commit (r13, 297 min). The bench has since gained
 a commit at the first ring edge after a ring reset in core reset, and passes
 on the RTL and on both netlists with the same coverage and survivors (r16).
 A full `signoff run` on the r13 databases with that bench gave SIGNOFF PASS
-with every recorded figure (r19).
+with every recorded figure (r19). Since r20 every core reset in the benches
+lasts at least the 20 ns that the interface asks for, and sign-off on the
+same databases passed again with every recorded figure.
 
 Open, and not misses of any bar:
 
@@ -87,9 +89,6 @@ Open, and not misses of any bar:
   reorder buffers and the table write register went up into the channels,
   and the east area next to the amplitude pins holds no cells. No target is
   affected, and the amplitude outputs keep +234 ps of setup slack.
-- The `core_reset` bench run applies `rst_n` pulses shorter than the 20 ns
-  minimum of the interface to check the reset lags (r13). Its checks pass,
-  but the run is outside the specification in that respect.
 - About 2,800 of the 2,992 hold buffers serve scan shift paths. They were
   inserted after the tree, before leakage recovery made the flops RVT, and
   an estimate on the final database finds about 1,100 of them no longer
