@@ -71,9 +71,10 @@ the block, so the top need not relate them. In scan shift both run at 10 ns.
 The commit spacing of a table load holds only while ``clk`` runs at its full
 rate, so tables must be loaded with ``clk`` running at 0.941 ns.
 
-The clock insertion delay, the latest register arrival in the sign-off
-timing of run r13, is 370 ps for ``clk`` and 172 ps for ``ring_clk`` at SS,
-and 218 ps and 98 ps at FF. The Liberty views carry the block's paths with
+The clock insertion delay, the mean clock arrival at the registers in the
+sign-off timing of run r13, is 370 ps for ``clk`` and 172 ps for ``ring_clk``
+at SS, and 218 ps and 98 ps at FF. The latest registers see 429 ps and 179 ps
+at SS, and 248 ps and 103 ps at FF. The Liberty views carry the block's paths with
 these delays inside, so the top balances its own tree against the views and
 not against these figures.
 
