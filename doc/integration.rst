@@ -72,9 +72,9 @@ The commit spacing of a table load holds only while ``clk`` runs at its full
 rate, so tables must be loaded with ``clk`` running at 0.941 ns.
 
 The clock insertion delay, the mean clock arrival at the registers in the
-sign-off timing of run r13, is 370 ps for ``clk`` and 172 ps for ``ring_clk``
-at SS, and 218 ps and 98 ps at FF. The latest registers see 429 ps and 179 ps
-at SS, and 248 ps and 103 ps at FF. The Liberty views carry the block's paths with
+sign-off timing of run r21, is 360 ps for ``clk`` and 170 ps for ``ring_clk``
+at SS, and 212 ps and 97 ps at FF. The latest registers see 394 ps and 178 ps
+at SS, and 243 ps and 103 ps at FF. The Liberty views carry the block's paths with
 these delays inside, so the top balances its own tree against the views and
 not against these figures.
 
@@ -190,9 +190,9 @@ from its M7 pins with 3 mW for each SRAM at full-rate reads. The top's own
 drop, from the bumps down to the block's M7 pins, must stay within the chip's
 budget less that 3%.
 
-One instance draws 54.4 mW at TT in the workload run, 47.9 mW of it in the
-eight SRAMs, so the 64 instances draw about 3.5 W. Its static drop is 0.69% on
-VDD and 0.71% on VSS with 3 mW counted for each SRAM (run r11). Every SRAM
+One instance draws 54.3 mW at TT in the workload run, 47.9 mW of it in the
+eight SRAMs, so the 64 instances draw about 3.5 W. Its static drop is 0.67% on
+VDD and 0.67% on VSS with 3 mW counted for each SRAM (run r21). Every SRAM
 figure rests on the typical-only SRAM model and is an estimate.
 
 Keep-out

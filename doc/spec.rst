@@ -196,7 +196,7 @@ next address. Both want SLVT. Stage C has room to spare and stage A needs only
 a 2:1 select. The derate on clock paths below their common point is not
 counted here.
 
-The routed design has more room than these estimates. Sign-off of run r13
+The routed design has more room than these estimates. Sign-off of run r21
 gives the worst setup slack of each stage at SS in mode ``func``, over all
 eight lanes, with extracted parasitics, the clock derates and the final Vt
 mix. Leakage recovery has spent slack down toward its 20 ps floor, so these
@@ -210,19 +210,19 @@ figures show what is left and not what the logic needs.
      - worst slack at SS
    * - A
      - SRAM address and chip enable
-     - +25.4 ps, from the table write enable
+     - +62.2 ps, from the table write enable
    * - A
      - ``b_*`` context registers
-     - +201.6 ps
+     - +192.2 ps
    * - B
      - ``entry``
-     - +224.4 ps (estimate, SRAM read)
+     - +290.5 ps (estimate, SRAM read)
    * - C
      - ``count``
-     - +86.4 ps
+     - +140.9 ps
    * - D
      - ``outer`` and ``difference``
-     - +146.7 ps
+     - +116.7 ps
 
 Schedule and latency
 --------------------
@@ -630,8 +630,8 @@ each M7 strap and never as a whole strap. The limit is a static drop of 3% per
 rail, with 3 mW added for each SRAM at full-rate reads (24 mW for the eight),
 on top of the workload's power. The drops of the levels add up, so the 3% is
 this block's share of the chip's budget, counted from its M7 pins. In run
-r11 the workload drew 54.4 mW at TT, 6.5 mW of it in the logic and 47.9 mW in
-the SRAMs (an estimate), and the drop was 0.69% on VDD and 0.71% on VSS.
+r21 the workload drew 54.3 mW at TT, 6.4 mW of it in the logic and 47.9 mW in
+the SRAMs (an estimate), and the drop was 0.67% on VDD and 0.67% on VSS.
 
 Clock tree
 ----------
@@ -647,17 +647,17 @@ before the derates on the clock paths take part of it. Hold buffers on the
 address, enable and write-data pins close what is left, and each channel keeps
 room for about 80 delay cells. The read-data paths gain the offset, and the
 address and write-data paths have the slack to give (section Stage budgets).
-On the final database of run r13 the SRAM clock pins lead their lane
-registers by 94 to 190 ps at SS and by 50.8 to 113 ps at FF, the least in
-lane 5. No hold buffer drives an SRAM pin, because the lead covers the SRAM
-input hold by itself (+23.3 ps worst at FF). The design holds 2,992 hold
-buffers (BUFx2). 2,125 of them drive a scan input, 657 drive another hold
-buffer and 210 drive only functional inputs, so nearly all of them serve the
-shift paths. By area: 1,532 in the band, and 33, 267, 668 and 492 in
-channels 0 to 3. They were inserted after the tree, while the flops were
-still LVT. On the final database, with RVT flops, about 1,100 of them are no
-longer needed to keep the 10 ps hold margin (run r17). Removing them halved
-the hold margin at FF for 2.5% of the cell area, so they stay (run r19).
+On the final database of run r21 the SRAM clock pins lead their lane
+registers by 104 to 186 ps at SS and by 53.6 to 109 ps at FF, the least in
+lane 4. No hold buffer drives an SRAM pin, because the lead covers the SRAM
+input hold by itself (+25.2 ps worst at FF, on write data). The scan flops
+are RVT from the scan stage on, so that the hold repair after the tree sees
+the clock-to-output that they keep after leakage recovery. The design holds
+1,268 hold buffers (BUFx2). 643 of them drive a scan input, 474 drive another
+hold buffer and 151 drive only functional inputs. By area: 679 in the band,
+and 9, 118, 272 and 190 in channels 0 to 3. With LVT scan flops the repair
+had inserted 2,992, about 1,100 of which were no longer needed once leakage
+recovery made the flops RVT (runs r17, r19 and r21).
 
 ``ring_clk`` has its own small tree in the ring slave.
 
@@ -697,7 +697,8 @@ like the crossings.
 Vt mix and leakage
 ------------------
 
-Synthesis and closure use RVT, LVT and SLVT. The lane loop (stages B and D)
+Synthesis and closure use RVT, LVT and SLVT, and the scan flops start as
+RVT. The lane loop (stages B and D)
 is the only logic that needs SLVT, about 23% of the cells by the planning
 estimate. After closure a leakage-recovery ECO on the routed database swaps
 cells with slack toward RVT, footprint for footprint, so that no routing
@@ -716,22 +717,23 @@ and after the swap.
      - after closure
      - after recovery
    * - SLVT share
-     - 15.1%
+     - 16.3%
      - 0.1%
    * - RVT share
-     - 53.7%
-     - 94.5%
+     - 73.0%
+     - 94.4%
    * - TT leakage, standard cells (mW)
-     - 0.099
-     - 0.014
+     - 0.088
+     - 0.013
    * - TT leakage with the SRAMs (mW, estimate)
-     - 1.131
-     - 1.045
+     - 1.119
+     - 1.044
 
-The shares are those of the leakage stage's own report over 30,912 cells.
+The shares are those of the leakage stage's own report over 29,250 cells.
 The leakage comes from ``signoff run --only power`` on the hold ECO database
-of the r13 build (before) and from the full sign-off of r13 (after), see
-run r17.
+of the r21 build (before) and from the full sign-off of r21 (after). The
+scan flops are already RVT before the swap (section Clock tree), which is
+why the RVT share starts at 73%.
 
 Verification
 ------------

@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
   set scan_name ""
   foreach {from to} $scan_flop_map {
     if {[string match "${from}*" [$plain getName]]} {
-      set scan_name $to[string range [$plain getName] [string length $from] end]
+      set scan_name $to$scan_flop_flavour
     }
   }
   if {$scan_name eq ""} {

@@ -25,6 +25,9 @@ set max_signal_layer M7
 # SCAN
 set scan_chains {clk 8 ring_clk 1}  ;# chains per clock, numbered in this order
 set asynchronous_inputs {rst_n}
+# Leakage recovery takes almost every register to RVT, so the scan flops
+# start there, and hold repair after the tree sees their clock-to-output.
+set scan_flop_flavour R
 set scan_flop_map {
   DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_
   DFFHQNx2_ASAP7_75t_ SDFHx2_ASAP7_75t_

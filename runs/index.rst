@@ -197,3 +197,12 @@ tree exists. Area is the standard-cell area without taps.
      - 0
      - 4,788
      - SIGNOFF PASS on the r13 databases; same coverage and survivors
+   * - r21
+     - make signoff from the scan stage, scan flops RVT from the start
+     - +22.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 4,682
+     - SIGNOFF PASS; 1,268 hold buffers instead of 2,992, 29,250 cells; adopted

@@ -9,16 +9,16 @@ in ASAP7 for 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
 
 ![Routed dm_top](runs/routed.png)
 
-The picture is the final database of run r11: the SRAM row along the north
+The picture is the final database of run r21: the SRAM row along the north
 edge in four facing pairs, the keep-out in the northeast corner, the logic in
 the channels and the band below the row, and the M7 supply straps.
 
 ## Targets and results
 
 Figures come from the RTL of commit 05b2801 and the flow of the commit that
-records run r11 (`make signoff` from an empty build folder, SIGNOFF PASS)
-unless the run says otherwise. Run r13 repeated every figure with the
-flow of commit 5fb76cd. SRAM timing and power rest on the typical-only fakeram
+records run r21 (`make signoff NUM_CORES=14`, SIGNOFF PASS) unless the row
+names another run. Runs r11 and r13 signed off the flow before r21, whose
+only change is that the scan flops start as RVT. SRAM timing and power rest on the typical-only fakeram
 view, with its 10% derate on timing, so every SRAM figure is an estimate.
 
 | target | specification | measured | run |
@@ -26,26 +26,26 @@ view, with its 10% derate on timing, so every SRAM figure is an estimate.
 | amplitudes | bit-exact against the model | 12 bench runs pass, every amplitude checked | bench, gatesim |
 | throughput | 8 amplitudes per clock | 8.000 | bench workload |
 | latency | at most 262 cycles | 257 for every block | bench, all runs |
-| setup, both modes, SS and FF | >= 0 at 941 ps | +14.8 ps worst (func, SS) | r11 |
-| hold, both modes, SS and FF | >= 0 | +12.3 ps worst (FF) | r11 |
-| clocks and port skew | ASAP7: 5% or 30 ps | pass; port skew 38.0 ps of 47.05, clock skew 100 ps | r11 |
-| gate-level simulation | every run, synthesized and final netlist | 24 of 24 | r11, r16, r20 |
-| equivalence, RTL match | proved | pass | r11 |
-| coverage | 90% of lines and branches | 100% lines (255), 100% branches (116) | r11 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 12 and 106 under Status | r11, r13, r16, r20 |
-| outline | 2:1 at 54% starting utilization | 253.8 x 126.9 um, 53.82% | r02, r11 |
-| keep-out | NE, W/5 x H/3, empty | 50.76 x 42.39 um, empty | r11, `make check_floorplan_final` |
+| setup, both modes, SS and FF | >= 0 at 941 ps | +22.4 ps worst (func, SS) | r21 |
+| hold, both modes, SS and FF | >= 0 | +8.4 ps worst (FF) | r21 |
+| clocks and port skew | ASAP7: 5% or 30 ps | pass; port skew 31.1 ps of 47.05, clock skew 66 ps | r21 |
+| gate-level simulation | every run, synthesized and final netlist | 24 of 24 | r20, r21 |
+| equivalence, RTL match | proved | pass | r21 |
+| coverage | 90% of lines and branches | 100% lines (255), 100% branches (116) | r21 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 12 and 106 under Status | r20, r21 |
+| outline | 2:1 at 54% starting utilization | 253.8 x 126.9 um, 53.82% | r02, r21 |
+| keep-out | NE, W/5 x H/3, empty | 50.76 x 42.39 um, empty | r21, `make check_floorplan_final` |
 | SRAM channels | >= 13 um (DR1) | 16.78 um, 14.58 um of rows | r02 |
-| SRAM clock lead at FF (DR3) | >= 45 ps | 50.8 ps least, extracted | r11, `make check-skew` |
-| cells | estimate 50,000 | 26,300 synthesized, 26,133 placed, 30,912 final | r11 |
-| Vt mix | SLVT <= 32%, RVT >= 30% | SLVT 0.1%, LVT 5.4%, RVT 94.5% | r11 |
-| scan | full scan, 9 chains | 6,479 flops, chains of 759 to 760 and 401, shift simulated | r11 |
-| IR drop | 3% per rail with 3 mW per SRAM | 0.71% (5.0 mV), an estimate | r11 |
-| power, workload | recorded | 54.4 mW, 47.9 mW of it the SRAMs' (estimate) | r11 |
-| leakage | TT before and after recovery | 1.131 to 1.045 mW at TT, of which standard cells 0.099 to 0.014 mW and the SRAMs 1.031 mW (estimate); standard cells at SS 556 to 142 uW (flow) | r11, r17 |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r11 |
-| slew | 320 ps | 0 pins over, worst 312.1 ps at SS | r11 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS in both; r13, r19 and r20 with 29 checks passed and 5 not applicable | r11, r13, r19, r20 |
+| SRAM clock lead at FF (DR3) | >= 45 ps | 53.6 ps least, extracted | r21, `make check-skew` |
+| cells | estimate 50,000 | 26,300 synthesized, 26,271 placed, 29,250 final | r21 |
+| Vt mix | SLVT <= 32%, RVT >= 30% | SLVT 0.1%, LVT 5.5%, RVT 94.4% | r21 |
+| scan | full scan, 9 chains | 6,479 flops, chains of 759 to 760 and 401, shift simulated | r21 |
+| IR drop | 3% per rail with 3 mW per SRAM | 0.67% (4.7 mV), an estimate | r21 |
+| power, workload | recorded | 54.3 mW, 47.9 mW of it the SRAMs' (estimate) | r21 |
+| leakage | TT before and after recovery | 1.119 to 1.044 mW at TT, of which standard cells 0.088 to 0.013 mW and the SRAMs 1.031 mW (estimate); standard cells at SS 424 to 139 uW (flow) | r21 |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r21 |
+| slew | 320 ps | 0 pins over, worst 282.0 ps at SS | r21 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in both; 29 checks passed and 5 not applicable | r11, r13, r20, r21 |
 
 ## Status
 
@@ -64,13 +64,18 @@ on the RTL and on both netlists with the same coverage and survivors (r16).
 A full `signoff run` on the r13 databases with that bench gave SIGNOFF PASS
 with every recorded figure (r19). Since r20 every core reset in the benches
 lasts at least the 20 ns that the interface asks for, and sign-off on the
-same databases passed again with every recorded figure.
+same databases passed again with every recorded figure. In r21 the scan
+flops start as RVT, which cut the hold buffers from 2,992 to 1,268. The
+flow ran again from the scan stage at 14 threads and signed off (164 min).
+The routed stages of that flow have not been repeated at 8 threads.
 
 Open, and not misses of any bar:
 
-- The worst setup path at SS (+14.8 ps) is an input-port path to the intake
-  clock gate, where the flow read 6.8 ps more than sign-off. The worst slew
-  (312.1 ps) is 7.9 ps under the limit.
+- Hold at FF is +8.4 ps (r21) against +12.3 ps in r13, on scan inputs of
+  reorder-buffer and framer flops. With the flops RVT from the start,
+  leakage recovery no longer adds hold slack, and hold ends where the hold
+  ECO leaves it. A hold ECO pass with a larger margin on the routed database
+  would win it back, at the cost of another detailed route.
 - Two mutants survive the bench within the bar: a reorder-buffer byte-group
   write enable stuck at 1 (survivor 12) and the table-write capture
   condition inverted (survivor 106). No test catches either, because both
@@ -84,18 +89,15 @@ Open, and not misses of any bar:
   the step from both proofs to the ports of `dm_top`, are argued in the run
   records and not checked by a tool.
 - Every SRAM figure rests on the typical-only model.
-- Placement does not follow the plan's unit areas (r15, `make
-  unit_placement`). The lane loops sit at the foot of their channels, five
-  reorder buffers and the table write register went up into the channels,
+- Placement does not follow the plan's unit areas (r15, and again in r21,
+  `make unit_placement`). The lane loops sit at the foot of their channels,
+  most reorder buffers and the table write register went up into the channels,
   and the east area next to the amplitude pins holds no cells. No target is
-  affected, and the amplitude outputs keep +234 ps of setup slack.
-- About 2,800 of the 2,992 hold buffers serve scan shift paths. They were
-  inserted after the tree, before leakage recovery made the flops RVT, and
-  an estimate on the final database finds about 1,100 of them no longer
-  needed for the 10 ps hold margin (r17). A stage that removed 1,615 of
-  them and routed the block again signed off, but it left hold at FF at
-  +6.3 ps against +12.3 ps for 2.5% of cell area, so it was not adopted
-  (r19).
+  affected, and the amplitude outputs keep +235 ps of setup slack (r21).
+- 1,268 hold buffers remain (r21), 643 of them driving scan inputs and 474
+  driving another hold buffer. Before r21 the block had 2,992, inserted while
+  the flops were still LVT (r17), and removing the unneeded ones after the
+  route halved the hold margin (r19).
 
 ## RTL freeze
 
@@ -129,7 +131,7 @@ SPEF, Liberty views per corner and the SDC of each mode in
 `build/flow/handoff/`; and `make signoff`, which builds all of it from a
 clean checkout, runs the sign-off command and then the project's own checks
 on the final database (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`).
-From an empty build folder it took 150 minutes on 8 cores (r11) and 297 on a slower machine (r13). A stage reruns when the content of one of its inputs changes.
+From an empty build folder it took 150 minutes on 8 cores (r11) and 297 on a slower machine (r13), and from the scan stage 164 minutes on 14 cores (r21). A stage reruns when the content of one of its inputs changes.
 `make unit_placement` writes a table and a picture of where each unit's
 cells landed on the final database, and counts the hold buffers by area and
 load.
