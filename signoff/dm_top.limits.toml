@@ -70,3 +70,8 @@ min = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 262
+
+# Outline fixed at RTL freeze: 253.8 x 126.9 um, 2:1, from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 32207.3
