@@ -199,9 +199,17 @@ module dm_lane (
 
   // CHECKS
   // The acceptance spacing leaves the slot of a waiting block free or finishing.
+  // From a random start the lane's state means nothing until core_reset has
+  // acted, so the check waits for the first reset and is off during each one.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!core_reset)
+    if (core_reset)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
       slot_free: assert (!(enter && proceed));
   end
+`endif
 
 endmodule
