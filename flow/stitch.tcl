@@ -60,27 +60,83 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Up the west half of a region in bands and down its east half, so that a
-# chain starts and ends near the south edge.
-proc route_order {flops band} {
+# The clock gate that drives a register's clock pin, or "" for a register on
+# the clock root. The tree is not built yet, so the pin's net comes straight
+# from the gate or from the port's buffers.
+proc clock_gate {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Registers of one group in bands, upward (rows from the south) or downward,
+# each band run in the other direction from the one before. The band height
+# is sqrt(3 w h / n) rounded to whole rows, which about balances the wire
+# along the bands against the wire across them.
+proc serpentine {flops row_height upward} {
+  set xs [lmap flop $flops {lindex [center $flop] 0}]
+  set ys [lmap flop $flops {lindex [center $flop] 1}]
+  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set rows [expr {max(1, round(sqrt(3.0 * $width * $height / [llength $flops]) / $row_height))}]
+  set band [expr {$rows * $row_height}]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set items {}
+  foreach flop $flops x $xs y $ys {
+    set row [expr {($y - $bottom) / $band}]
+    if {!$upward} {
+      set row [expr {-$row}]
+    }
+    lappend items [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $items]] {lindex $item 2}]
+}
+
+# The order of one chain's registers. Registers behind one clock gate stay
+# together: a shift path between two gates crosses their unshared branches,
+# whose derated delays the hold check cannot remove, and in run r21 such
+# links took 871 of the 882 hold buffers that the tree stage put on scan
+# inputs. Groups west of the region's middle run upward and those east of it
+# downward, so that a chain starts and ends near the south edge, where its
+# ports are.
+proc route_order {flops row_height} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [clock_gate $flop] $flop
+  }
   set xs [lsort -integer [lmap flop $flops {lindex [center $flop] 0}]]
   set middle [lindex $xs [expr {[llength $xs] / 2}]]
   set up {}
   set down {}
-  foreach flop $flops {
-    lassign [center $flop] x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
+  dict for {gate members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex [center $flop] 0}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex [center $flop] 1}]] / [llength $members]}]
     if {$x < $middle} {
-      lappend up [list $row $key $flop]
+      lappend up [list $y $gate $members]
     } else {
-      lappend down [list [expr {-$row}] [expr {-$key}] $flop]
+      lappend down [list $y $gate $members]
     }
   }
   set order {}
-  foreach item [concat [lsort -integer -index 0 [lsort -integer -index 1 $up]] \
-                       [lsort -integer -index 0 [lsort -integer -index 1 $down]]] {
-    lappend order [lindex $item 2]
+  foreach item [lsort -integer -index 0 [lsort -index 1 $up]] {
+    lappend order {*}[serpentine [lindex $item 2] $row_height 1]
+  }
+  foreach item [lsort -integer -decreasing -index 0 [lsort -index 1 $down]] {
+    lappend order {*}[serpentine [lindex $item 2] $row_height 0]
   }
   return $order
 }
@@ -117,7 +173,7 @@ dict for {clock flops} $flops_by_clock {
 # CHAINS
 # Registers of one clock are split west to east into equal slices, one chain
 # each, so chain lengths differ by one at most.
-set band [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set chain 0
 set report [open $build/global_place/scan_chains.txt w]
 puts $report [format "%-6s %-9s %7s  %s" chain clock flops "last register"]
@@ -130,7 +186,7 @@ dict for {clock count} $scan_chains {
   set start 0
   for {set slice 0} {$slice < $count} {incr slice} {
     set end [expr {($slice + 1) * $total / $count}]
-    set order [route_order [lrange $flops $start [expr {$end - 1}]] $band]
+    set order [route_order [lrange $flops $start [expr {$end - 1}]] $row_height]
     set start $end
 
     # move the last register that is no synchronizer stage to the end
