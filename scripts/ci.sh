@@ -41,6 +41,7 @@ step model python3 model/dm_model.py
 step cases cases_current
 step function signoff_function
 step pair tests/run_pair.sh
+step random_start tests/run_random_start.sh
 
 # FLOW THROUGH PLACEMENT
 step flow make place
