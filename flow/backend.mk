@@ -53,20 +53,22 @@ final: $(FINAL)/dm_top.gds
 routed_timing: $(FINAL)/timing_func.txt $(FINAL)/timing_shift.txt
 
 # HAND-OFF VIEWS
-# GDS, abstract, netlist, SPEF, Liberty and the SDC of each mode. The timing
-# views come from the functional SDC without set_driving_cell, one corner a
-# session.
+# GDS, abstract, netlist, SPEF, Liberty, the SDC of each mode and the scan
+# chains, all from the final database. The timing views come from the
+# delivered functional SDC without set_driving_cell, one corner a session.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,dm_top.gds dm_top.lef dm_top.v dm_top_slow.spef dm_top_fast.spef \
-  dm_top_slow.lib dm_top_fast.lib func.sdc shift.sdc)
+  dm_top_slow.lib dm_top_fast.lib func.sdc shift.sdc dm_top_scan_chains.txt)
 
 $(HANDOFF)/dm_top.gds $(HANDOFF)/dm_top.v: $(HANDOFF)/%: $(FINAL)/%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# The committed SDC times its port budgets with the sign-off installation's
+# helper. The delivered SDC is written out with the helper's reference pins
+# as literal names, from both corners and the extracted parasitics.
+$(HANDOFF)/%.sdc: $(call digest,flow/handoff_sdc.tcl constraints/%.sdc /opt/signoff/sdc.tcl $(STAGE_SCRIPTS) $(FINAL)/dm_top.odb $(FINAL)/dm_top.spef)
+	$(call openroad_stage,handoff,handoff_sdc,MODE=$* SDC=constraints/$*.sdc OUT=$@,_$*)
 
 # The kit has one set of extraction rules, so both corners get the same SPEF.
 $(HANDOFF)/dm_top_%.spef: $(FINAL)/dm_top.spef
@@ -76,12 +78,15 @@ $(HANDOFF)/dm_top_%.spef: $(FINAL)/dm_top.spef
 $(HANDOFF)/dm_top.lef: $(call digest,flow/abstract.tcl $(STAGE_SCRIPTS) $(FINAL)/dm_top.odb)
 	$(call openroad_stage,handoff,abstract)
 
-$(HANDOFF)/func_view.sdc: constraints/func.sdc
-	mkdir -p $(@D)
+$(HANDOFF)/func_view.sdc: $(HANDOFF)/func.sdc
+	grep -q '^set_driving_cell' $<
 	grep -v '^set_driving_cell' $< > $@
 
 $(HANDOFF)/dm_top_%.lib: $(call digest,flow/timing_view.tcl $(STAGE_SCRIPTS) $(FINAL)/dm_top.spef) $(HANDOFF)/func_view.sdc
 	$(call openroad_stage,handoff,timing_view,CORNER=$*,_$*)
+
+$(HANDOFF)/dm_top_scan_chains.txt: $(call digest,flow/scan_chains.tcl flow/settings.tcl $(FINAL)/dm_top.odb)
+	$(call openroad_stage,handoff,scan_chains,OUT=$@)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)

@@ -6,9 +6,9 @@ set handoff $build/handoff
 
 # TIMING SETUP
 # One corner in this session, since with several loaded the fast view gets
-# the slow clock-to-output. The SDC is the functional one without
+# the slow clock-to-output. The SDC is the delivered functional one without
 # set_driving_cell, because the model would count the driver into every arc.
-set ::clock_tree_built 1
+# The model sets its own port delays, so the budgets do not enter it.
 read_sdc $handoff/func_view.sdc
 read_spef $build/final/dm_top.spef
 set_clock_latency -source 0 [all_clocks]
