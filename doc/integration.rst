@@ -215,8 +215,9 @@ controller, holds ``scan_en`` at 0 in functional mode, and in shift holds
 ``scan_en`` at 1 and both resets at 1 with both clocks at 10 ns. Chains 0 to
 7 hold 759 or 760 flops and chain 8 holds 401, so a full load takes 760
 shift cycles. Each scan flop has only an inverted output, so a chain may
-invert its pattern, and the test program must take the inversion from the
-netlist.
+invert its pattern. The scan chain view gives, for each chain, its ports,
+clock and length, and each register in shift order with its polarity from
+``scan_in``. The test program takes the order and the inversion from it.
 
 Hand-off views
 --------------
@@ -245,8 +246,12 @@ Hand-off views
      - extracted parasitics
      - SS and FF
    * - SDC
-     - constraints of the block
+     - constraints of the block, with the port budgets against a named
+       register clock pin, and no file of the sign-off installation
      - ``func`` and ``shift``
+   * - scan chains
+     - ports, clock, length, register order and polarity of each chain
+     - ``shift``
 
 The paths of these views come from ``make`` targets, which the README names.
 Timing through the SRAMs rests on their typical-only model with a 10% derate,

@@ -473,8 +473,13 @@ after placement, and the RTL ties ``scan_out`` low until then.
   drives ``scan_out`` directly, and after a capture a first stage may still be
   settling.
 
-The scan netlist has 6,479 flops. The chains as stitched (runs/r05, checked by
-the scan shift simulation) hold 759 or 760 flops each on ``clk`` and 401 on
+- Each clock's flops are split west to east into slices of equal length, one
+  chain each. Inside a slice the flops of one clock gate are stitched as one
+  group. A shift path between two gates crosses both gated branches, whose
+  derates the hold check keeps, so every such link costs hold buffers (r22).
+
+The scan netlist has 6,479 flops. The chains as stitched (checked by the scan
+shift simulation) hold 759 or 760 flops each on ``clk`` and 401 on
 ``ring_clk``.
 
 Floorplan

@@ -69,6 +69,12 @@ flops start as RVT, which cut the hold buffers from 2,992 to 1,268. The
 flow ran again from the scan stage at 14 threads and signed off (164 min).
 The routed stages of that flow have not been repeated at 8 threads.
 
+Since r21 the stitch keeps the registers of each clock gate together in
+their chain, which took the hold buffers at the tree stage from 1,135 to 372
+(r22), and the locked limits hold the outline as a goal. The figures above
+come from the flow before that change. A clean `make signoff` at 8 threads
+with it has not yet given a verdict.
+
 Open, and not misses of any bar:
 
 - Hold at FF is +8.4 ps (r21) against +12.3 ps in r13, on scan inputs of
@@ -106,6 +112,16 @@ The RTL is frozen at commit 05b2801. Its scan netlist (26,309 cells,
 a die of 253.800 x 126.900 um, 32,207 um2, with a core of 249.48 x 122.58 um.
 From here on an RTL change needs a reason from a report, a review or a failing
 test.
+
+One change came after the freeze, at commit f2a4125. The `slot_free`
+assertion in `dm_lane` could fire from a random start before the lane's first
+reset, because its state means nothing until `core_reset` has acted. It now
+waits for the first reset and stays off during each one, through a
+simulation-only flag under `ifndef SYNTHESIS`. Synthesis reads the RTL with
+`SYNTHESIS` defined and without assertions, and the synthesized netlist is
+byte for byte the one before when both are built in the same folder (md5
+`6b5f075d95da124f91feecd8a9f4c2d2`; its `src` attributes name the checkout's
+path). The outline and everything built from the netlist stand.
 
 ## Building and testing
 
