@@ -206,3 +206,12 @@ tree exists. Area is the standard-cell area without taps.
      - 0
      - 4,682
      - SIGNOFF PASS; 1,268 hold buffers instead of 2,992, 29,250 cells; adopted
+   * - r22
+     - clock tree, chains stitched one clock gate at a time
+     - +11.2
+     - 0
+     - +8.4
+     -
+     -
+     -
+     - hold buffers at the tree stage 1,135 to 372; adopted
