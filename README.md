@@ -9,79 +9,74 @@ in ASAP7 for 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
 
 ![Routed dm_top](runs/routed.png)
 
-The picture is the final database of run r21: the SRAM row along the north
+The picture is the final database of run r23: the SRAM row along the north
 edge in four facing pairs, the keep-out in the northeast corner, the logic in
 the channels and the band below the row, and the M7 supply straps.
 
 ## Targets and results
 
-Figures come from the RTL of commit 05b2801 and the flow of the commit that
-records run r21 (`make signoff NUM_CORES=14`, SIGNOFF PASS) unless the row
-names another run. Runs r11 and r13 signed off the flow before r21, whose
-only change is that the scan flops start as RVT. SRAM timing and power rest on the typical-only fakeram
-view, with its 10% derate on timing, so every SRAM figure is an estimate.
+Figures come from run r23, the run of record: `make signoff
+SIGNOFF_ARGS=--record` at the pinned 8 threads in a fresh clone of commit
+a9cb5b9 with an empty build folder, which gave SIGNOFF PASS with every own
+check passing. A row that names another run comes from that run. SRAM timing
+and power rest on the typical-only fakeram view, with its 10% derate on
+timing, so every SRAM figure is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | amplitudes | bit-exact against the model | 12 bench runs pass, every amplitude checked | bench, gatesim |
 | throughput | 8 amplitudes per clock | 8.000 | bench workload |
 | latency | at most 262 cycles | 257 for every block | bench, all runs |
-| setup, both modes, SS and FF | >= 0 at 941 ps | +22.4 ps worst (func, SS) | r21 |
-| hold, both modes, SS and FF | >= 0 | +8.4 ps worst (FF) | r21 |
-| clocks and port skew | ASAP7: 5% or 30 ps | pass; port skew 31.1 ps of 47.05, clock skew 66 ps | r21 |
-| gate-level simulation | every run, synthesized and final netlist | 24 of 24 | r20, r21 |
-| equivalence, RTL match | proved | pass | r21 |
-| coverage | 90% of lines and branches | 100% lines (255), 100% branches (116) | r21 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 12 and 106 under Status | r20, r21 |
-| outline | 2:1 at 54% starting utilization | 253.8 x 126.9 um, 53.82% | r02, r21 |
-| keep-out | NE, W/5 x H/3, empty | 50.76 x 42.39 um, empty | r21, `make check_floorplan_final` |
+| setup, both modes, SS and FF | >= 0 at 941 ps | +27.7 ps worst (func, SS) | r23 |
+| hold, both modes, SS and FF | >= 0 | +10.0 ps worst (FF) | r23 |
+| clocks and port skew | ASAP7: 5% or 30 ps | pass; port skew 31.7 ps of 47.05, clock skew 69 ps | r23 |
+| gate-level simulation | every run, synthesized and final netlist | 24 of 24 | r23 |
+| equivalence, RTL match | proved | pass | r23 |
+| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | r23 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 12 and 106 under Status | r23 |
+| outline | 2:1 at 54% starting utilization; die at most 32,207.3 um2 | 253.8 x 126.9 um (32,207.22 um2), 53.82% | r02, r23 |
+| keep-out | NE, W/5 x H/3, empty | 50.76 x 42.39 um, empty | r23, `make check_floorplan_final` |
 | SRAM channels | >= 13 um (DR1) | 16.78 um, 14.58 um of rows | r02 |
-| SRAM clock lead at FF (DR3) | >= 45 ps | 53.6 ps least, extracted | r21, `make check-skew` |
-| cells | estimate 50,000 | 26,300 synthesized, 26,271 placed, 29,250 final | r21 |
-| Vt mix | SLVT <= 32%, RVT >= 30% | SLVT 0.1%, LVT 5.5%, RVT 94.4% | r21 |
-| scan | full scan, 9 chains | 6,479 flops, chains of 759 to 760 and 401, shift simulated | r21 |
-| IR drop | 3% per rail with 3 mW per SRAM | 0.67% (4.7 mV), an estimate | r21 |
-| power, workload | recorded | 54.3 mW, 47.9 mW of it the SRAMs' (estimate) | r21 |
-| leakage | TT before and after recovery | 1.119 to 1.044 mW at TT, of which standard cells 0.088 to 0.013 mW and the SRAMs 1.031 mW (estimate); standard cells at SS 424 to 139 uW (flow) | r21 |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r21 |
-| slew | 320 ps | 0 pins over, worst 282.0 ps at SS | r21 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS in both; 29 checks passed and 5 not applicable | r11, r13, r20, r21 |
+| SRAM clock lead at FF (DR3) | >= 45 ps | 58.2 ps least, extracted | r23, `make check-skew` |
+| cells | estimate 50,000 | 26,300 synthesized, 26,270 placed, 28,397 final | r23 |
+| Vt mix | SLVT <= 32%, RVT >= 30% | SLVT 0.1%, LVT 5.7%, RVT 94.2% | r23 |
+| scan | full scan, 9 chains | 6,479 flops, chains of 759 to 760 and 401, shift simulated | r23 |
+| IR drop | 3% per rail with 3 mW per SRAM | 0.73% (5.1 mV), an estimate | r23 |
+| power, workload | recorded | 54.4 mW, 47.9 mW of it the SRAMs' (estimate) | r23 |
+| leakage | TT before and after recovery | 1.119 to 1.044 mW at TT, of which standard cells 0.088 to 0.013 mW and the SRAMs 1.031 mW (estimate); standard cells at SS 424 to 139 uW (flow) | r23 |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r23 |
+| slew | 320 ps | 0 pins over, worst 296.5 ps at SS | r23 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in both modes; 27 checks passed, 7 not applicable (lock and record among them, see r23) | r23 (also r11, r13, r21) |
 
 ## Status
 
 Closed: the specification, the reference model and its vectors, the RTL at
 full size (frozen), the self-checking bench, the constraints of both modes,
 and the flow to a routed GDS with scan, clock tree, power grid, hold ECO,
-leakage recovery and hand-off views. `make signoff` ran in one piece from an
-empty build folder (r11, 150 min at 8 threads) and `signoff run` gives
-SIGNOFF PASS in both modes at SS, TT and FF; `signoff/pending` holds no row.
-The project's own checks pass on the same database. A fresh clone of
-commit 5bd2673 repeated the whole run with the same verdict and figures
-(153 min), and so did a run on a new machine with the bench that adds resets
-meeting a pending table commit (r13, 297 min). The bench has since gained
-a commit at the first ring edge after a ring reset in core reset, and passes
-on the RTL and on both netlists with the same coverage and survivors (r16).
-A full `signoff run` on the r13 databases with that bench gave SIGNOFF PASS
-with every recorded figure (r19). Since r20 every core reset in the benches
-lasts at least the 20 ns that the interface asks for, and sign-off on the
-same databases passed again with every recorded figure. In r21 the scan
-flops start as RVT, which cut the hold buffers from 2,992 to 1,268. The
-flow ran again from the scan stage at 14 threads and signed off (164 min).
-The routed stages of that flow have not been repeated at 8 threads.
+leakage recovery and hand-off views. The run of record, r23, is one
+`make signoff SIGNOFF_ARGS=--record` at the Makefile's 8 threads in a fresh
+clone of commit a9cb5b9 with an empty build folder. It took 298 minutes and
+gave SIGNOFF PASS in both modes at SS, TT and FF, with the outline goal in
+the locked limits, and every own check passed on the same build.
+`signoff/pending` holds no row. Sign-off's timing checks on the hold ECO
+database of that build also pass, so the leakage before recovery comes from a
+database that meets setup and hold (r23).
 
 Since r21 the stitch keeps the registers of each clock gate together in
-their chain, which took the hold buffers at the tree stage from 1,135 to 372
-(r22), and the locked limits hold the outline as a goal. The figures above
-come from the flow before that change. A clean `make signoff` at 8 threads
-with it has not yet given a verdict.
+their chain. A shift link between two gates lost the clock reconvergence
+credit of both gated branches, and such links carried 871 of the 882 hold
+buffers on scan inputs at the tree stage. The block now has 403 hold buffers
+instead of 1,268, and hold at FF is +10.0 ps instead of +8.4 ps (r22, r23).
+
+| run of record | commit | threads | from | minutes | verdict |
+| --- | --- | --- | --- | --- | --- |
+| r11 | 5bd2673 | 8 | empty build folder | 150 (153 in a fresh clone) | SIGNOFF PASS |
+| r13 | 5fb76cd | 8 | empty build folder, new machine | 297 | SIGNOFF PASS |
+| r21 | f9a4c27 | 14 | scan stage, r13 synthesis | 164 | SIGNOFF PASS |
+| r23 | a9cb5b9 | 8 | fresh clone, empty build folder | 298 | SIGNOFF PASS |
 
 Open, and not misses of any bar:
 
-- Hold at FF is +8.4 ps (r21) against +12.3 ps in r13, on scan inputs of
-  reorder-buffer and framer flops. With the flops RVT from the start,
-  leakage recovery no longer adds hold slack, and hold ends where the hold
-  ECO leaves it. A hold ECO pass with a larger margin on the routed database
-  would win it back, at the cost of another detailed route.
 - Two mutants survive the bench within the bar: a reorder-buffer byte-group
   write enable stuck at 1 (survivor 12) and the table-write capture
   condition inverted (survivor 106). No test catches either, because both
@@ -100,10 +95,26 @@ Open, and not misses of any bar:
   most reorder buffers and the table write register went up into the channels,
   and the east area next to the amplitude pins holds no cells. No target is
   affected, and the amplitude outputs keep +235 ps of setup slack (r21).
-- 1,268 hold buffers remain (r21), 643 of them driving scan inputs and 474
-  driving another hold buffer. Before r21 the block had 2,992, inserted while
-  the flops were still LVT (r17), and removing the unneeded ones after the
-  route halved the hold margin (r19).
+- The Liberty views carry the block's paths without derates and clock
+  uncertainty, and each output has one clock-to-output arc, its late path.
+  The early path can be much earlier, up to about 720 ps at SS on the ring
+  outputs, so hold at the top on the ring links must be checked flat, with the
+  netlist and SPEF (read on an earlier build of this flow; see the
+  integration notes).
+- The abstract obstructs only the shapes that the block occupies on M1 to M7.
+  An abstract that obstructs the whole outline except the keep-out was tried
+  on an earlier build and failed pin access on a trial top (DRT-0073). The 61
+  M4 pins on the west and east edges lie off the M4 track grid (DRT-0419),
+  which we take to be the cause without having shown it. Neither is fixed.
+- The kit's SRAM simulation model ORs each write into the old word. From a
+  random start the loaded table keeps power-up bits, so the random-start
+  bench run uses a model of our own. Under the kit's model the `spacing`
+  run's write that spoils word 255 with zeros changes nothing, so on that
+  model the run would not see a lost restoring commit. Which model sign-off's
+  bench runs use was not read.
+- Release 1.0 (`signoff run --release`, the hand-off views of the current
+  scripts from the r23 build, and the Liberty comparison on that build) has
+  not been run.
 
 ## RTL freeze
 
@@ -131,23 +142,27 @@ The test command, which CI runs, is
 
 It checks the model and the committed test cases, runs
 `signoff run signoff/dm_top.toml --only lock,design,bench,coverage,mutants`,
-the two-instance start test, the flow through placement, the floorplan and
+the two-instance start test, the bench from three random starts on an SRAM
+model whose write replaces the word, the flow through placement, the floorplan and
 scan check with its own failing case, `signoff run --early` on the placed
 database, and the project's own checks (four-state reset, scan shift through
 every chain, Vt mix and cell counts), each of which is also shown to fail on a
-bad input. From an empty build folder it takes 18 to 22 minutes on 8 cores,
+bad input. From an empty build folder it takes 20 to 28 minutes on 8 cores,
 most of it in the flow through placement (12 minutes) and the bench,
 coverage and mutant step (5 minutes).
 
 Other targets: `make flow` (synthesis to placement, timing reports and the
 picture); the stages `synth`, `scan`, `floorplan`, `pdn`, `global_place`,
 `place`, `cts`, `global_route`, `detail_route`, `eco`, `leakage` and `final`;
-`routed_timing`; `handoff`, which collects the GDS, LEF abstract, netlist,
-SPEF, Liberty views per corner and the SDC of each mode in
-`build/flow/handoff/`; and `make signoff`, which builds all of it from a
+`routed_timing`; `handoff`, which writes the GDS, LEF abstract, netlist,
+SPEF, the Liberty views per corner (each in a session with one corner, from
+the functional SDC without `set_driving_cell`), the SDC of each mode with its
+port budgets against named register clock pins (`flow/handoff_sdc.tcl`; it
+sources nothing of the sign-off installation) and the scan chain description
+(`flow/scan_chains.tcl`) in `build/flow/handoff/`; and `make signoff`, which builds all of it from a
 clean checkout, runs the sign-off command and then the project's own checks
 on the final database (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`).
-From an empty build folder it took 150 minutes on 8 cores (r11) and 297 on a slower machine (r13), and from the scan stage 164 minutes on 14 cores (r21). A stage reruns when the content of one of its inputs changes.
+From an empty build folder at 8 threads it took 150 minutes (r11), 297 on a slower machine (r13) and 298 in r23, where the two detailed routes took 231. A stage reruns when the content of one of its inputs changes.
 `make unit_placement` writes a table and a picture of where each unit's
 cells landed on the final database, and counts the hold buffers by area and
 load.
