@@ -61,9 +61,9 @@ run record that covers each row.
        enable and write-data pins.
      - hold slack at the fast corner in mode ``func`` in sign-off, and the
        SRAM clock offset script at SS and FF
-     - runs/r21: hold at the SRAM inputs at FF in sign-off, mode func,
-       +25.2 ps worst (write data), +77.4 ps on address and +80.9 ps on chip
-       enable; least SRAM clock lead at FF 53.6 ps (``make check-skew``).
+     - runs/r23: hold at the SRAM inputs at FF in sign-off, mode func,
+       +36.9 ps worst (write data); least SRAM clock lead at FF 58.2 ps
+       (``make check-skew``).
        r07 read an 18.6 ps lead, and from r09 on the clock tree stage aims at
        55 ps
    * - DR4

@@ -72,9 +72,9 @@ The commit spacing of a table load holds only while ``clk`` runs at its full
 rate, so tables must be loaded with ``clk`` running at 0.941 ns.
 
 The clock insertion delay, the mean clock arrival at the registers in the
-sign-off timing of run r21, is 360 ps for ``clk`` and 170 ps for ``ring_clk``
-at SS, and 212 ps and 97 ps at FF. The latest registers see 394 ps and 178 ps
-at SS, and 243 ps and 103 ps at FF. The Liberty views carry the block's paths with
+sign-off timing of run r23, is 363 ps for ``clk`` and 170 ps for ``ring_clk``
+at SS, and 214 ps and 97 ps at FF. The latest registers see 396 ps and 178 ps
+at SS, and 236 ps and 103 ps at FF. The Liberty views carry the block's paths with
 these delays inside, so the top balances its own tree against the views and
 not against these figures.
 
@@ -190,9 +190,10 @@ from its M7 pins with 3 mW for each SRAM at full-rate reads. The top's own
 drop, from the bumps down to the block's M7 pins, must stay within the chip's
 budget less that 3%.
 
-One instance draws 54.3 mW at TT in the workload run, 47.9 mW of it in the
-eight SRAMs, so the 64 instances draw about 3.5 W. Its static drop is 0.67% on
-VDD and 0.67% on VSS with 3 mW counted for each SRAM (run r21). Every SRAM
+One instance draws 54.4 mW at TT in the workload run, 47.9 mW of it in the
+eight SRAMs, so the 64 instances draw about 3.5 W. Its leakage at TT is
+1.044 mW, 1.031 mW of it in the SRAMs. Its worst static drop is 0.73% with
+3 mW counted for each SRAM (run r23). Every SRAM
 figure rests on the typical-only SRAM model and is an estimate.
 
 Keep-out
@@ -252,6 +253,13 @@ Hand-off views
    * - scan chains
      - ports, clock, length, register order and polarity of each chain
      - ``shift``
+
+The Liberty views hold the block's own delays, without the derates and the
+clock uncertainty of sign-off, so the top applies its own. Each output has one
+clock-to-output arc, and it is the late path. On an earlier build of this
+flow the early paths were up to about 720 ps shorter at SS on the ring outputs
+and 117 ps on ``idx_ready``, so hold between instances on the ring links must
+be checked flat, with the netlist and SPEF, and not from the views.
 
 The paths of these views come from ``make`` targets, which the README names.
 Timing through the SRAMs rests on their typical-only model with a 10% derate,

@@ -196,7 +196,7 @@ next address. Both want SLVT. Stage C has room to spare and stage A needs only
 a 2:1 select. The derate on clock paths below their common point is not
 counted here.
 
-The routed design has more room than these estimates. Sign-off of run r21
+The routed design has more room than these estimates. Sign-off of run r23
 gives the worst setup slack of each stage at SS in mode ``func``, over all
 eight lanes, with extracted parasitics, the clock derates and the final Vt
 mix. Leakage recovery has spent slack down toward its 20 ps floor, so these
@@ -210,19 +210,19 @@ figures show what is left and not what the logic needs.
      - worst slack at SS
    * - A
      - SRAM address and chip enable
-     - +62.2 ps, from the table write enable
+     - +71.6 ps, from the table write enable
    * - A
      - ``b_*`` context registers
-     - +192.2 ps
+     - +174.9 ps
    * - B
      - ``entry``
-     - +290.5 ps (estimate, SRAM read)
+     - +292.9 ps (estimate, SRAM read)
    * - C
      - ``count``
-     - +140.9 ps
+     - +135.4 ps
    * - D
      - ``outer`` and ``difference``
-     - +116.7 ps
+     - +97.7 ps
 
 Schedule and latency
 --------------------
@@ -597,6 +597,67 @@ at its south end. The band south of the row runs the full width and holds:
 The 51 index pins fit the 38 to 45 um of the band at a pitch of 0.75 um or
 more.
 
+Placement as built
+~~~~~~~~~~~~~~~~~~
+
+The unit areas above are the plan. They were not enforced as regions or
+fences, because timing closed without them and a fence would have left
+clock and repair buffers outside it. The placer put the units as follows on
+the final database of r23 (``make unit_placement``; the picture gives each unit
+one colour: lane loops green, reorder buffers yellow, intake cyan, framer
+magenta, table write red, ring slave dark green, counters dark magenta, added
+cells blue).
+
+.. image:: ../runs/units.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - area (um2)
+     - centroid (um)
+     - where its cells are
+   * - lane loops 0 to 7
+     - 279 each
+     - y 31 to 47
+     - 52 to 90% in the band, the rest at the foot of the lane's channel
+   * - reorder buffers 0, 2, 3, 5, 7
+     - 149 to 153 each
+     - y 68 to 112
+     - up in a channel (lane 0 in channel 1, the others in their own)
+   * - reorder buffers 1, 4, 6
+     - 149 to 152 each
+     - y 24 to 40
+     - 54 to 100% in the band, the rest in a channel
+   * - intake
+     - 30.8
+     - 27.9, 41.3
+     - 71% in the band under the index pins, 28% in channel 1
+   * - table write
+     - 91.8
+     - 126.2, 93.6
+     - in channel 2, at the centre of the row
+   * - ring slave
+     - 214.3
+     - 127.5, 42.8
+     - 41% in the band by the ring pins, 59% in channel 2
+   * - framer
+     - 219.1
+     - 179.4, 20.1
+     - 94% in the band, at its east end
+   * - counters
+     - 94.8
+     - 136.7, 10.3
+     - in the band
+   * - clock, repair, hold and tie cells
+     - 526.6
+     - 127.4, 55.7
+     - 45% in the band, the rest in the channels
+
+The east area between the row and the core edge, next to the amplitude pins,
+holds no cells. The amplitude outputs keep +235 ps of setup slack in r23 and
+the framer sits next to their pins, so no target depends on it.
+
 ``dm_table_write`` drives 128 data bits, the address and the write enable to
 all eight SRAMs. The bus runs along the band from the centre and up each
 channel to the write-data pins of both SRAMs of the pair, about 250 um from end
@@ -635,8 +696,8 @@ each M7 strap and never as a whole strap. The limit is a static drop of 3% per
 rail, with 3 mW added for each SRAM at full-rate reads (24 mW for the eight),
 on top of the workload's power. The drops of the levels add up, so the 3% is
 this block's share of the chip's budget, counted from its M7 pins. In run
-r21 the workload drew 54.3 mW at TT, 6.4 mW of it in the logic and 47.9 mW in
-the SRAMs (an estimate), and the drop was 0.67% on VDD and 0.67% on VSS.
+r23 the workload drew 54.4 mW at TT, 6.5 mW of it in the logic and 47.9 mW in
+the SRAMs (an estimate), and the worst drop was 0.73%.
 
 Clock tree
 ----------
@@ -652,17 +713,17 @@ before the derates on the clock paths take part of it. Hold buffers on the
 address, enable and write-data pins close what is left, and each channel keeps
 room for about 80 delay cells. The read-data paths gain the offset, and the
 address and write-data paths have the slack to give (section Stage budgets).
-On the final database of run r21 the SRAM clock pins lead their lane
-registers by 104 to 186 ps at SS and by 53.6 to 109 ps at FF, the least in
-lane 4. No hold buffer drives an SRAM pin, because the lead covers the SRAM
-input hold by itself (+25.2 ps worst at FF, on write data). The scan flops
+On the final database of run r23 the SRAM clock pins lead their lane
+registers by 105 to 185 ps at SS and by 58.2 to 106 ps at FF, the least in
+lane 5. No hold buffer drives an SRAM pin, because the lead covers the SRAM
+input hold by itself (+36.9 ps worst at FF, on write data). The scan flops
 are RVT from the scan stage on, so that the hold repair after the tree sees
-the clock-to-output that they keep after leakage recovery. The design holds
-1,268 hold buffers (BUFx2). 643 of them drive a scan input, 474 drive another
-hold buffer and 151 drive only functional inputs. By area: 679 in the band,
-and 9, 118, 272 and 190 in channels 0 to 3. With LVT scan flops the repair
-had inserted 2,992, about 1,100 of which were no longer needed once leakage
-recovery made the flops RVT (runs r17, r19 and r21).
+the clock-to-output that they keep after leakage recovery, and each chain
+keeps the registers of one clock gate together (section Scan). The design
+holds 403 hold buffers (BUFx2). 101 of them drive a scan input, 149 drive
+another hold buffer and 153 drive only functional inputs. By area: 307 in the
+band, and 6, 24, 32 and 34 in channels 0 to 3. Before these two changes the
+repair had inserted 2,992 and then 1,268 (runs r17, r21 and r22).
 
 ``ring_clk`` has its own small tree in the ring slave.
 
@@ -722,11 +783,11 @@ and after the swap.
      - after closure
      - after recovery
    * - SLVT share
-     - 16.3%
+     - 16.8%
      - 0.1%
    * - RVT share
-     - 73.0%
-     - 94.4%
+     - 72.1%
+     - 94.2%
    * - TT leakage, standard cells (mW)
      - 0.088
      - 0.013
@@ -734,11 +795,13 @@ and after the swap.
      - 1.119
      - 1.044
 
-The shares are those of the leakage stage's own report over 29,250 cells.
-The leakage comes from ``signoff run --only power`` on the hold ECO database
-of the r21 build (before) and from the full sign-off of r21 (after). The
-scan flops are already RVT before the swap (section Clock tree), which is
-why the RVT share starts at 73%.
+The shares are those of the leakage stage's own report over 28,397 cells.
+The leakage comes from ``signoff run -D stage=eco --only
+slack,clocks,electrical,power`` on the hold ECO database of the r23 build,
+which also shows that database meeting setup and hold in both modes at SS and
+FF (before), and from the full sign-off of r23 (after). The scan flops are
+already RVT before the swap (section Clock tree), which is why the RVT share
+starts at 72%.
 
 Verification
 ------------
