@@ -215,3 +215,12 @@ tree exists. Area is the standard-cell area without taps.
      -
      -
      - hold buffers at the tree stage 1,135 to 372; adopted
+   * - r23
+     - make signoff at 8 threads from a fresh clone, the run of record
+     - +27.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,622
+     - SIGNOFF PASS; 403 hold buffers, 28,397 cells, 298 min
