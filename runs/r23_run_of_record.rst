@@ -170,6 +170,11 @@ The TT leakage of the SRAMs (1.031 mW) rests on the typical-only model, so
 both totals are estimates. The Vt shares before recovery are those of the
 leakage stage's report on the hold ECO database.
 
-Not run in this session: ``signoff run --release`` on this database, the
-hand-off views of the current hand-off scripts (the run built those of commit
-a9cb5b9), and ``make unit_placement``.
+``make unit_placement`` on the final database gives a placement close to
+r21's and counts the hold buffers::
+
+    hold buffers by area: band 307 channel0 6 channel1 24 channel2 32 channel3 34
+    hold buffers by load: functional 153 hold 149 scan 101
+
+Not run: ``signoff run --release`` on this database, and the hand-off views
+of the current hand-off scripts (the run built those of commit a9cb5b9).

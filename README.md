@@ -90,11 +90,11 @@ Open, and not misses of any bar:
   the step from both proofs to the ports of `dm_top`, are argued in the run
   records and not checked by a tool.
 - Every SRAM figure rests on the typical-only model.
-- Placement does not follow the plan's unit areas (r15, and again in r21,
+- Placement does not follow the plan's unit areas (r15, and again in r23,
   `make unit_placement`). The lane loops sit at the foot of their channels,
   most reorder buffers and the table write register went up into the channels,
   and the east area next to the amplitude pins holds no cells. No target is
-  affected, and the amplitude outputs keep +235 ps of setup slack (r21).
+  affected, and the amplitude outputs keep +235 ps of setup slack (r23).
 - The Liberty views carry the block's paths without derates and clock
   uncertainty, and each output has one clock-to-output arc, its late path.
   The early path can be much earlier, up to about 720 ps at SS on the ring
