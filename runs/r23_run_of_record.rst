@@ -176,5 +176,10 @@ r21's and counts the hold buffers::
     hold buffers by area: band 307 channel0 6 channel1 24 channel2 32 channel3 34
     hold buffers by load: functional 153 hold 149 scan 101
 
-Not run: ``signoff run --release`` on this database, and the hand-off views
-of the current hand-off scripts (the run built those of commit a9cb5b9).
+After the verdict, ``make handoff NUM_CORES=4`` in the same build with the
+hand-off scripts of the current commit rebuilt only the hand-off views: the
+delivered SDCs (no line sources the sign-off installation), both Liberty
+views, the LEF and the scan chain view (nine chains, 759 or 760 registers and
+401, scan-out polarity 1 on chains 0, 4 and 8). Not run: ``signoff run
+--release`` on this database, and the comparison of its Liberty views with
+its sign-off port paths (that reading was made on the r21 build only).

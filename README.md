@@ -112,9 +112,10 @@ Open, and not misses of any bar:
   run's write that spoils word 255 with zeros changes nothing, so on that
   model the run would not see a lost restoring commit. Which model sign-off's
   bench runs use was not read.
-- Release 1.0 (`signoff run --release`, the hand-off views of the current
-  scripts from the r23 build, and the Liberty comparison on that build) has
-  not been run.
+- Release 1.0 is not declared. The hand-off views of the current scripts
+  were built from the r23 build, but `signoff run --release` and the
+  comparison of the Liberty views with sign-off's port paths on that build
+  have not been run.
 
 ## RTL freeze
 
