@@ -19,7 +19,7 @@ mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("desi
 rtl=("${rtl[@]/#/$rtl_root/}")
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
-  --x-initial unique --x-assign unique -j 4 --Mdir "$out/obj" --top-module dm_tb -o bench \
+  --x-initial unique --x-assign unique -j 8 --Mdir "$out/obj" --top-module dm_tb -o bench \
   tests/models/icg_model.sv "$ram" "${rtl[@]}" tb/dm_tb.sv > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; echo "run_random_start: build failed"; exit 1; }
 

@@ -148,7 +148,7 @@ model whose write replaces the word, the flow through placement, the floorplan a
 scan check with its own failing case, `signoff run --early` on the placed
 database, and the project's own checks (four-state reset, scan shift through
 every chain, Vt mix and cell counts), each of which is also shown to fail on a
-bad input. From an empty build folder it takes 20 to 28 minutes on 8 cores,
+bad input. From an empty build folder it takes 20 to 30 minutes on 8 cores,
 most of it in the flow through placement (12 minutes) and the bench,
 coverage and mutant step (5 minutes).
 
