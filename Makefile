@@ -6,7 +6,17 @@ SHELL := bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 NUM_CORES ?= 8
-BUILD ?= build/flow
+# SPEED GRADE
+# base is release 1.0's 941 ps grade; g1125 is the 888 ps grade (1.125 GHz).
+# Each grade builds in a folder of its own, and the SDCs, synthesis and
+# sign-off read the grade from DM_GRADE.
+GRADES := base g1125
+GRADE ?= base
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not one of $(GRADES))
+endif
+export DM_GRADE := $(GRADE)
+BUILD ?= $(if $(filter base,$(GRADE)),build/flow,build/$(GRADE))
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 # Extra arguments of signoff run, such as --record
@@ -124,7 +134,7 @@ test_check_floorplan: $(BUILD)/global_place/dm_top.odb
 	BUILD=$(BUILD) OPENROAD=$(OPENROAD) scripts/test_check_floorplan.sh $<
 
 early: $(BUILD)/global_place/dm_top.odb
-	$(SIGNOFF) run signoff/dm_top.toml -j 4 --early $< --out $(BUILD)/early 2>&1 | tee $(BUILD)/early.log
+	$(SIGNOFF) run signoff/dm_top.toml -D grade=$(GRADE) -j 4 --early $< --out $(BUILD)/early 2>&1 | tee $(BUILD)/early.log
 	tail -n 1 $(BUILD)/early.log | grep -q '^SIGNOFF PARTIAL'
 
 ci_flow: check_flow_place check_floorplan test_check_floorplan early
@@ -148,7 +158,7 @@ include formal/formal.mk
 .PHONY: signoff
 signoff: $(FINAL)/dm_top.odb $(FINAL)/dm_top.gds routed_timing routed_picture handoff
 	status=0; \
-	$(SIGNOFF) run signoff/dm_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	$(SIGNOFF) run signoff/dm_top.toml -D grade=$(GRADE) -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -k check_floorplan_final check-reset-rtl check-reset-gates check-scan check-vt check-cells check-skew || status=1; \
 	exit $$status
 

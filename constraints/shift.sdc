@@ -1,3 +1,10 @@
+# SPEED GRADE
+# The functional core clock period of each grade in ps: base (release 1.0)
+# 941, g1125 (1.125 GHz) 888. The flow and sign-off name the grade in
+# DM_GRADE. Only the crossing bounds below follow it; the shift clocks are
+# the same in both grades.
+set clk_period [dict get {base 941 g1125 888} $::env(DM_GRADE)]
+
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -54,9 +61,9 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # CLOCK CROSSINGS
 # No chain mixes clocks, and both clocks stay asynchronous while shifting.
 # The functional bound of one core period is kept on every crossing.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Ring to core, bounded as in the functional mode.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # No hold check between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # No hold check between asynchronous clocks.

@@ -29,4 +29,9 @@ export SYNTH_ARGS              = -noabc
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ABC_CLOCK_PERIOD_IN_PS  = 941
+# ABC maps for the core clock period of the speed grade (Makefile, SPEED
+# GRADE): 941 ps for base, 888 ps for g1125.
+DM_GRADE ?= base
+GRADE_PERIOD_PS_base  = 941
+GRADE_PERIOD_PS_g1125 = 888
+export ABC_CLOCK_PERIOD_IN_PS  = $(or $(GRADE_PERIOD_PS_$(DM_GRADE)),$(error DM_GRADE=$(DM_GRADE) has no period))

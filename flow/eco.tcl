@@ -21,6 +21,31 @@ report_stage_timing $reports/timing_routed.txt "detailed route, extracted parasi
 # and resized cells may move: the others are locked around the detailed
 # placement and released after it.
 set_dont_use $repair_dont_use
+
+# ROUTE MODE
+# The stage routes the whole block again from the guides. ECO_ROUTE=incremental
+# keeps every wire that the repair left alone and routes only the changed
+# nets; scripts/eco_route_trial.sh runs it beside the flow. On the routed
+# block it did not converge (1,604 spacing markers after three passes, run
+# r26), so the flow does not use it.
+set incremental [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental"}]
+
+# Each net's pins and each cell's master and place before the repair, so
+# that the incremental route can remove the wires of exactly the nets that
+# the repair changed.
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+  }]]
+}
+set pins_before {}
+foreach net [expr {$incremental ? [$block getNets] : {}}] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -91,12 +116,25 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 # Every signal wire goes, and the router starts again from the guides. An
 # incremental detailed route on this block reopened the whole die anyway
 # and stopped on a pin that the repair had not touched (DRT-1231), and a
-# second route in that session stuck at 1753 spacing markers.
+# second route in that session stuck at 1753 spacing markers (r08). The
+# incremental mode below removes only the wires of nets whose pins, or
+# whose cells' masters, places or orientations, differ from before the
+# repair, and every new net; in r26 it visited the whole die in each pass
+# and kept 1,604 spacing markers on M1 and M2.
+set changed {}
 foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {!$incremental || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    lappend changed $net
   }
 }
+foreach net $changed {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "route mode [expr {$incremental ? "incremental" : "full"}]: wires removed from [llength $changed] nets"
 detailed_route \
   -output_drc $reports/route_drc.rpt \
   -output_maze $reports/maze.log \

@@ -41,6 +41,20 @@ foreach line $lines {
       $clock [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
     continue
   }
+  # The grade's period is written as a number, so that the delivered SDC
+  # needs no environment variable.
+  # The comment block above it, which tells of the grade table and the
+  # environment variable, gives way to the grade's name.
+  if {[regexp {^\s*set\s+clk_period\s+(\[.*\])\s*$} $line -> value]} {
+    set period [subst $value]
+    while {[llength $text] > 1 && [regexp {^\s*#} [lindex $text end]]} {
+      set text [lrange $text 0 end-1]
+    }
+    lappend text "# SPEED GRADE" "# Functional core clock period of the speed grade $::env(DM_GRADE), in ps;" \
+      "# every line below that names clk_period follows it."
+    lappend text "set clk_period $period"
+    continue
+  }
   dict for {variable words} $references {
     regsub -all "\\{\\*\\}\\\$$variable\\M" $line [string map {\\ \\\\ & \\&} $words] line
   }
@@ -50,7 +64,7 @@ foreach line $lines {
 # LEFTOVERS
 # A line that still reads the helper or one of its variables would fail, or
 # time against the clock edge, in a session without the installation.
-set pattern {^\s*source\M|/opt/signoff|at_mean_arrival|mean_clock_arrival|clock_arrival::|\$(core|ring)\M}
+set pattern {^\s*source\M|/opt/signoff|at_mean_arrival|mean_clock_arrival|clock_arrival::|::env|\$(core|ring)\M}
 foreach variable [dict keys $references] {
   append pattern "|\\\$$variable\\M"
 }

@@ -32,14 +32,28 @@ cases_current() {
   diff -r tests/cases "$out/cases"
 }
 
+# The grades' design descriptions must be what their generator writes now.
+designs_current() {
+  rm -rf "$out/designs"
+  python3 scripts/grade_design.py --out "$out/designs"
+  diff -r designs "$out/designs"
+}
+
 signoff_function() {
   signoff run signoff/dm_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/function"
+}
+
+# The g1125 grade's design description, with the bench at its period.
+signoff_function_g1125() {
+  signoff run signoff/dm_top.toml -D grade=g1125 --only lock,design,bench -j 8 --out "$out/function_g1125"
 }
 
 # MODEL AND BENCH
 step model python3 model/dm_model.py
 step cases cases_current
+step designs designs_current
 step function signoff_function
+step function_g1125 signoff_function_g1125
 step pair tests/run_pair.sh
 step random_start tests/run_random_start.sh
 

@@ -1,14 +1,17 @@
-include = ["signoff/dm_top.limits.toml", "signoff/dm_top.power.toml"]
-design = "design.json"
+# The speed grade's file gives its name, design description and build
+# folder: -D grade=g1125 signs off the 888 ps grade, and the default is
+# release 1.0's 941 ps grade.
+include = ["signoff/dm_top.limits.toml", "signoff/dm_top.power.toml", "signoff/grades/$grade.toml"]
 patience = 4
 
 [vars]
+grade = "base"                 # base (941 ps) or g1125 (888 ps)
 stage = "final"                # -D stage=place judges an earlier database of the flow
 
 [files]
-synth = "build/flow/synth/dm_top.synth.v"
-odb = "build/flow/$stage/dm_top.odb"
-gds = "build/flow/$stage/dm_top.gds"
+synth = "$build/synth/dm_top.synth.v"
+odb = "$build/$stage/dm_top.odb"
+gds = "$build/$stage/dm_top.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -16,10 +19,12 @@ name = "fakeram_256x128"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { DM_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { DM_GRADE = "$grade" }
 
 [[crossing]]
 scheme = "reset"

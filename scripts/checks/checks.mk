@@ -1,5 +1,6 @@
 # PROJECT CHECKS
-CHECKS = build/checks
+# Each speed grade's checks write under its own folder (Makefile, SPEED GRADE).
+CHECKS = $(if $(filter-out base,$(or $(GRADE),base)),build/$(GRADE)/checks,build/checks)
 CHECKS_FLOW = $(or $(BUILD),build/flow)
 CHECKS_PLATFORM = $(CHECKS_FLOW)/platform.tcl
 CHECKS_SYNTH = $(CHECKS_FLOW)/synth/dm_top.synth.v

@@ -48,8 +48,13 @@ DB=$DATABASE OUT=$out/scan "$OPENROAD" -no_init -exit "$checks/scan_netlist.tcl"
 "$here/expect_fail.sh" skew-spef "^SKEW FAIL: missing input .*missing\.spef" \
   "$checks/clock_skew.py" "$FLOW_BUILD/place/dm_top.odb" "$FLOW_BUILD" "$out/skew_spef" "$out/missing.spef" || failed=$((failed + 1))
 
+# VIEW DIGEST, DATES AGAINST CONTENT
+# Views written here: the digest must ignore a new date and see a changed
+# coordinate or capacitance, and refuse a cut-off stream.
+python3 "$here/view_digest_test.py" || failed=$((failed + 1))
+
 if [ $failed -ne 0 ]; then
-  echo "CHECK TESTS FAIL: $failed of 7 checks did not fail on their bad input"
+  echo "CHECK TESTS FAIL: $failed of 8 checks did not fail on their bad input"
   exit 1
 fi
-echo "CHECK TESTS PASS: all 7 checks failed on their bad input"
+echo "CHECK TESTS PASS: all 7 checks failed on their bad input, and the view digest passed its test (8 of 8)"
