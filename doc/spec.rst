@@ -4,7 +4,8 @@ Edenite-DM specification
 ``dm_top`` is the distribution matcher of the PCS-16QAM transmit path in a
 136 GBd coherent DSP. It turns each 49-bit FEC payload index into a block of 64
 amplitudes from {1, 3} with at most 16 outer amplitudes, and it delivers 8
-amplitudes per clock at 1.0625 GHz. Sign bits bypass the block. The DSP places
+amplitudes per clock at 1.0625 GHz (grade ``base``) or 1.125 GHz (grade
+``g1125``; section Speed grades). Sign bits bypass the block. The DSP places
 64 instances to cover 512 amplitudes per clock. The block is one flat level in
 the ASAP7 PDK with eight 256x128 table SRAMs, and it must close timing at SS
 (0.63 V, 100 C) and at FF.
@@ -190,7 +191,11 @@ Clock tree), which stage A pays for and stage B gains.
      - 818
      - about 780
 
-Stages B and D bind. B carries the read data out of the SRAM pins and through
+In grade ``g1125`` (888 ps) every figure in the column 'left' is 53 ps
+smaller: 660, 595, 765 and 765 ps.
+
+By these estimates stages B and D bind (in the built block none of the four
+does, at either grade: run r25 and the table below). B carries the read data out of the SRAM pins and through
 the entry select, and D carries the 49-bit borrow chain whose result picks the
 next address. Both want SLVT. Stage C has room to spare and stage A needs only
 a 2:1 select. The derate on clock paths below their common point is not
@@ -344,7 +349,7 @@ Clocks, resets and modes
      - scan shift
      - domain
    * - ``clk``
-     - 0.941 ns
+     - 0.941 ns (grade base), 0.888 ns (grade g1125)
      - 10 ns
      - intake, lanes, SRAMs, reorder buffers, framer, table write, counters
    * - ``ring_clk``
@@ -381,7 +386,8 @@ or is held stable by a handshake while the other side samples it:
      - core to ring
      - core copy held from acknowledge until the next request
 
-Every crossing is bounded to one ``clk`` period (0.941 ns) in the constraints,
+Every crossing is bounded to one ``clk`` period (0.941 ns, or 0.888 ns in
+grade g1125; section Speed grades) in the constraints,
 with no hold check. The bound is shorter than the two ``clk`` edges that a
 request needs to pass its synchronizer, so the held data is stable before the
 core samples it. The same holds on the ring side with far more room.
@@ -443,6 +449,58 @@ A reset of one domain alone does this:
 
 The modes are ``func`` and ``shift``. In ``shift`` the SRAM wrappers hold
 ``ce_in`` and ``we_in`` low, so that shifting never reads or writes a table.
+
+Speed grades
+------------
+
+``dm_top`` is built in two speed grades from one source: the same RTL, ports
+and cycle behaviour (latency 257, 8 amplitudes per clock), one flow, one
+outline and one set of locked limits. They differ in the core clock period
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` period
+     - frequency
+     - symbol rate at 128 symbols per clock
+     - release
+   * - ``base``
+     - 941 ps
+     - 1.0625 GHz
+     - 136 GBd
+     - 1.0, and the default of every command
+   * - ``g1125``
+     - 888 ps
+     - 1.125 GHz
+     - 144 GBd
+     - 1.1
+
+Each period is rounded down from the frequency. What follows the period,
+in both SDCs (``constraints/func.sdc`` and ``shift.sdc``, which read the
+grade from ``DM_GRADE`` and fail without it):
+
+- the ``clk`` period in mode func;
+- the scan ports' budgets in mode func, 40% of the period (376.4 ps, or
+  355.2 ps in g1125);
+- the one-period bounds on ``rst_n`` and on both crossings, in both modes;
+- ABC's delay target in synthesis, which gave the same netlist in both
+  grades (run r25).
+
+What stays as in the base grade: the port budgets in ns (index 376 ps each
+way, amplitudes 423 ps, ring ports 2.5 ns), 28 ps of setup and 8 ps of hold
+uncertainty, the 5% derates (10% on the SRAM), ``ring_clk`` at 200 MHz and
+scan shift at 100 MHz, the outline, keep-out, pins and layers, the IR-drop
+limit, the Vt mix limits, and the leakage recovery's setup floor of 20 ps
+(section Vt mix and leakage). At 888 ps the index keeps 888 - 376 - 28 =
+484 ps inside the block, the amplitudes 437 ps, and each stage of the lane
+loop 53 ps less than the stage budgets give at 941 ps.
+
+The grade is named ``g1125`` everywhere: ``make GRADE=g1125`` builds it in
+``build/g1125``, ``signoff run signoff/dm_top.toml -D grade=g1125`` signs it
+off as ``dm_top-g1125`` (with ``designs/g1125.json``, design.json with the
+clock's period), and its rows in ``runs/signoff.csv`` carry that name.
 
 Clock gating
 ------------
@@ -742,14 +800,14 @@ SS with 28 ps of uncertainty:
      - derivation
      - inside the block
    * - ``idx_valid``, ``idx_data`` in
-     - 941 - 376 - 28
-     - 537 ps from the pin to the intake register
+     - 941 - 376 - 28 (g1125: 888 - 376 - 28)
+     - 537 ps (g1125: 484 ps) from the pin to the intake register
    * - ``idx_ready`` out
-     - 941 - 376 - 28
-     - 537 ps from the clock to the pin
+     - 941 - 376 - 28 (g1125: 888 - 376 - 28)
+     - 537 ps (g1125: 484 ps) from the clock to the pin
    * - ``amp_*`` out
-     - 941 - 423 - 28
-     - 490 ps from the output register's clock to the pin
+     - 941 - 423 - 28 (g1125: 888 - 423 - 28)
+     - 490 ps (g1125: 437 ps) from the output register's clock to the pin
    * - ``ring_*`` in and out
      - 5000 - 2500 - 28
      - 2,472 ps

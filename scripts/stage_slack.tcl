@@ -56,6 +56,7 @@ set kinds {
   {table write into the SRAMs}     {( -> .*u_ram/u_ram/(wd_in|w_mask_in|we_in))|(^u_table_write/)}
   {A: SRAM address and enable}     { -> lane.*u_ram/u_ram/(addr_in|ce_in)}
   {A: b_ context}                  { -> lane.*u_lane/b_}
+  {B: SRAM read into entry}        {u_ram/u_ram/[^ ]* -> lane.*u_lane/entry}
   {B: entry and c_ context}        { -> lane.*u_lane/(entry|c_)}
   {C: count and d_ context}        { -> lane.*u_lane/(count|d_)}
   {D: outer, difference, a_ context} { -> lane.*u_lane/(outer|difference|a_|phase|next_slot|waiting)}
@@ -111,6 +112,20 @@ foreach {check corner} {max slow min fast} {
 }
 if {$timed == 0} {
   error "stage_slack: no path was timed"
+}
+# The SRAM read is rarely an endpoint's worst path, so it is searched on its
+# own: the worst path from the SRAMs into entry.
+set srams [get_cells -hierarchical *u_ram/u_ram]
+set entries [lsearch -all -inline -regexp [lmap pin [get_pins -of_objects [get_cells -hierarchical *u_lane/entry*]] {get_full_name $pin}] {/D$}]
+if {[llength $srams] != 8 || [llength $entries] == 0} {
+  error "stage_slack: [llength $srams] SRAMs and [llength $entries] entry inputs found"
+}
+foreach {check corner} {max slow min fast} {
+  set ends [find_timing_paths -path_delay $check -corner $corner -from $srams -to [get_pins $entries] -group_path_count 1]
+  foreach path_end $ends {
+    dict set results [list $check {B: SRAM read into entry}] \
+      [list [expr {[$path_end slack] * 1e12}] [path_key $path_end] 1]
+  }
 }
 
 set out [open $::env(OUT) w]
