@@ -7,6 +7,13 @@ and what it can expect from each instance. Port behaviour and the register map
 are in *Interface of dm_top*, and the floorplan and budgets behind the figures
 below are in the specification.
 
+The block comes in two speed grades of one design (specification, section
+Speed grades): ``base``, the 941 ps grade of release 1.0, and ``g1125``,
+888 ps. The figures of ``g1125`` below come from its run of record r28,
+which met setup and hold but is not signed off: 24 pins of one framer net
+exceed the slew limit at FF (README, Status). Where a grade is not named, a
+figure is the base grade's.
+
 Ports
 -----
 
@@ -151,11 +158,12 @@ delays, and not from the budgets.
 Clocks
 ------
 
-``clk`` runs at 1.0625 GHz (0.941 ns) and ``ring_clk`` at 200 MHz (5 ns). The
+``clk`` runs at 1.0625 GHz (0.941 ns), or 1.125 GHz (0.888 ns) in grade
+``g1125``, and ``ring_clk`` at 200 MHz (5 ns). The
 two are asynchronous, and every crossing between them is synchronized inside
 the block, so the top need not relate them. In scan shift both run at 10 ns.
 The commit spacing of a table load holds only while ``clk`` runs at its full
-rate, so tables must be loaded with ``clk`` running at 0.941 ns.
+rate, so tables must be loaded with ``clk`` running at the grade's period.
 
 The clock insertion delay, the mean clock arrival at the registers in the
 sign-off timing of run r24, is 363 ps for ``clk`` and 170 ps for ``ring_clk``
@@ -163,6 +171,30 @@ at SS, and 214 ps and 97 ps at FF. The latest registers see 399 ps and 180 ps
 at SS, and 237 ps and 104 ps at FF (``scripts/clock_arrivals.tcl``, r24). The
 Liberty views carry the block's paths with these delays inside, so the top
 balances its own tree against the views and not against these figures.
+
+.. list-table:: Clock insertion delay, sign-off's mean register arrival and the latest register (ps)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - base, mean / latest (r24, r27)
+     - g1125, mean / latest (r28)
+   * - ``clk``
+     - SS
+     - 363 / 399
+     - 376 / 410
+   * - ``clk``
+     - FF
+     - 214 / 237
+     - 220 / 236
+   * - ``ring_clk``
+     - SS
+     - 170 / 180
+     - 171 / 180
+   * - ``ring_clk``
+     - FF
+     - 97 / 104
+     - 97 / 104
 
 Port timing
 -----------
@@ -174,71 +206,91 @@ against a named register clock pin, the one whose arrival lies nearest that
 mean at SS and FF on the final database, so the top can read them without
 the sign-off installation. The table gives the functional budgets, the arcs
 of the Liberty views (worst port of each group) and the worst sign-off slack
-of run r24. Scan ports are timed in ``shift`` against 40% of its 10 ns period.
+of run r24 (r27 gave the same), and the same for grade ``g1125`` from r28. Scan ports are timed in ``shift`` against 40% of its 10 ns period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 10 12 18 18 22
+   :widths: 16 8 9 15 15 15 15 7
 
    * - ports
      - clock
      - outside, max (ps)
-     - Liberty arc, SS / FF (ps)
-     - sign-off slack, SS / FF (ps)
+     - base: Liberty arc, SS / FF (ps)
+     - base: sign-off slack, SS / FF (ps), r24
+     - g1125: Liberty arc, SS / FF (ps)
+     - g1125: sign-off slack, SS / FF (ps), r28
      - check
    * - ``idx_valid``, ``idx_data``
      - ``clk``
      - 376
      - 83.3 / 12.2 setup, 213.2 / 147.7 hold
      - 58.7 / 288.1 setup, 69.8 / 21.9 hold
+     - 38.5 / 2.1 setup, 226.7 / 153.5 hold
+     - 38.9 / 241.0 setup, 62.9 / 20.7 hold
      - input
    * - ``idx_ready``
      - ``clk``
      - 376
      - 750.1 / 412.1
      - 106.5 / 320.5
+     - 769.4 / 430.8
+     - 45.6 / 252.4
      - clock to output
    * - ``amp_valid``, ``amp_start``, ``amp_data``
      - ``clk``
      - 423
      - 582.6 / 317.8
      - 235.5 / 372.5
+     - 602.0 / 332.1
+     - 174.5 / 309.0
      - clock to output
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``
      - ``ring_clk``
      - 2,500
      - 91.0 / 34.8 setup, 87.6 / 58.0 hold
      - 2,200.6 / 2,333.4 setup, 33.4 / 10.8 hold
+     - 91.6 / 35.0 setup, 88.6 / 59.1 hold
+     - 2,200.6 / 2,333.6 setup, 31.8 / 9.6 hold
      - input
    * - ``ring_out_valid``, ``ring_out_data``
      - ``ring_clk``
      - 2,500
      - 1,112.6 / 551.0
      - 1,465.2 / 1,988.0
+     - 1,091.8 / 546.1
+     - 1,486.5 / 1,992.7
      - clock to output
    * - ``scan_in[7:0]`` (shift)
      - ``clk``
      - 4,000
      - -114.9 / -101.5 setup, 258.7 / 160.7 hold
      - 5,690.2 / 5,836.2 setup, 24.7 / 10.7 hold
+     - -159.0 / -120.3 setup, 259.6 / 160.0 hold
+     - 5,725.0 / 5,851.1 setup, 30.1 / 14.1 hold
      - input
    * - ``scan_in[8]`` (shift)
      - ``ring_clk``
      - 4,000
      - -44.1 / -27.3 setup, 90.0 / 51.9 hold
      - 5,834.0 / 5,894.0 setup, 30.6 / 16.5 hold
+     - -29.1 / -18.0 setup, 79.2 / 42.8 hold
+     - 5,818.7 / 5,884.4 setup, 40.5 / 25.1 hold
      - input
    * - ``scan_out[7:0]`` (shift)
      - ``clk``
      - 4,000
      - 605.5 / 354.5
      - 5,695.1 / 5,817.0
+     - 648.7 / 379.8
+     - 5,661.6 / 5,794.6
      - clock to output
    * - ``scan_out[8]`` (shift)
      - ``ring_clk``
      - 4,000
      - 374.6 / 202.8
      - 5,740.1 / 5,853.6
+     - 379.1 / 206.8
+     - 5,735.0 / 5,849.1
      - clock to output
 
 Every budget has a minimum of 0 ps outside. The worst output hold slack in
@@ -364,8 +416,11 @@ budget less that 3%.
 One instance draws 54.4 mW at TT in the workload run, 47.9 mW of it in the
 eight SRAMs, so the 64 instances draw about 3.5 W. Its leakage at TT is
 1.044 mW, 1.031 mW of it in the SRAMs. Its worst static drop is 0.73% with
-3 mW counted for each SRAM (runs r23 and r24). Every SRAM
-figure rests on the typical-only SRAM model and is an estimate.
+3 mW counted for each SRAM (runs r23 and r24). In grade ``g1125`` one
+instance draws 56.2 mW at TT in the workload run at 888 ps, 49.3 mW of it in
+the SRAMs, so the 64 instances draw about 3.6 W; its leakage at TT is
+1.047 mW after recovery (1.117 mW before), and its worst drop 0.82% (r28).
+Every SRAM figure rests on the typical-only SRAM model and is an estimate.
 
 Keep-out
 --------
@@ -444,6 +499,12 @@ between two instances on the same edge therefore keeps about 101 ps of hold
 margin at FF after sign-off's 8 ps of hold uncertainty. The ``ring_clk``
 skew between neighbours, with the receiver late, must stay within it, while
 the link's wire adds to it.
+
+``make GRADE=g1125 handoff`` writes the same views of grade ``g1125`` in
+``build/g1125/handoff/``. Its abstract equals the base grade's byte for
+byte (same outline, pins and obstructions, r28), so one LEF serves both
+grades; its Liberty views, SDCs, netlist and SPEF are its own, and in r28
+they come from a database that is not signed off.
 
 The paths of these views come from ``make`` targets, which the README names.
 Timing through the SRAMs rests on their typical-only model with a 10% derate,

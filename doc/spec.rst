@@ -204,7 +204,10 @@ counted here.
 The routed design has more room than these estimates. Sign-off of run r23
 gives the worst setup slack of each stage at SS in mode ``func``, over all
 eight lanes, with extracted parasitics, the clock derates and the final Vt
-mix. Leakage recovery has spent slack down toward its 20 ps floor, so these
+mix; ``scripts/stage_slack.tcl`` on the final database of r27 (the base
+grade's run of record, the same database) gives the same figures from the
+flow's own extraction, and on that of r28 the figures of grade ``g1125``.
+Leakage recovery has spent slack down toward its 20 ps floor, so these
 figures show what is left and not what the logic needs.
 
 .. list-table::
@@ -212,22 +215,28 @@ figures show what is left and not what the logic needs.
 
    * - stage
      - endpoints
-     - worst slack at SS
+     - base, worst slack at SS
+     - g1125, worst slack at SS (r28)
    * - A
      - SRAM address and chip enable
      - +71.6 ps, from the table write enable
+     - +29.4 ps, from ``rob_write_slot``
    * - A
      - ``b_*`` context registers
      - +174.9 ps
+     - +156.0 ps
    * - B
      - ``entry``
-     - +292.9 ps (estimate, SRAM read)
+     - +292.9 ps, from ``b_select`` (the SRAM read: +573.2 ps, estimate)
+     - +296.3 ps, from ``b_select`` (the SRAM read: +510.9 ps, estimate)
    * - C
      - ``count``
      - +135.4 ps
+     - +87.5 ps
    * - D
      - ``outer`` and ``difference``
      - +97.7 ps
+     - +77.3 ps
 
 Schedule and latency
 --------------------
@@ -839,28 +848,52 @@ and after the swap.
    :header-rows: 1
 
    * - figure
-     - after closure
-     - after recovery
+     - base, after closure
+     - base, after recovery
+     - g1125, after closure
+     - g1125, after recovery
    * - SLVT share
      - 16.8%
      - 0.1%
+     - 16.6%
+     - 0.7%
    * - RVT share
      - 72.1%
      - 94.2%
+     - 72.1%
+     - 92.6%
    * - TT leakage, standard cells (mW)
      - 0.088
      - 0.013
+     - 0.086
+     - 0.016
    * - TT leakage with the SRAMs (mW, estimate)
      - 1.119
      - 1.044
+     - 1.117
+     - 1.047
 
-The shares are those of the leakage stage's own report over 28,397 cells.
-The leakage comes from ``signoff run -D stage=eco --only
+For the base grade the shares are those of the leakage stage's own report
+over 28,397 cells. The leakage comes from ``signoff run -D stage=eco --only
 slack,clocks,electrical,power`` on the hold ECO database of the r23 build,
 which also shows that database meeting setup and hold in both modes at SS and
-FF (before), and from the full sign-off of r23 (after). The scan flops are
-already RVT before the swap (section Clock tree), which is why the RVT share
-starts at 72%.
+FF (before), and from the full sign-off of r23 (after); r24 and r27 gave the
+same figures. For grade ``g1125`` the shares are over 28,467 cells, and the
+leakage comes from the same two runs on the r28 build (``-D grade=g1125``);
+there the hold ECO database meets setup (+37.8 ps) and hold (+9.6 ps) but
+already carries the slew miss that r28 lists. The scan flops are already
+RVT before the swap (section Clock tree), which is why the RVT share starts
+at 72%.
+
+The recovery's setup floor is 20 ps in both grades. Sign-off once read the
+worst setup path 8 ps worse than the flow's own extraction (the leakage
+stage records it), and the floor keeps 12 ps more for paths whose gap is
+larger. That gap comes from the
+extraction and the timer, not from the period, so the floor is not scaled
+for the faster grade; at 888 ps it is 2.3% of the period, and in r28 the
+flow and sign-off both read +22.1 ps after recovery. The lane loop kept
+only 189 SLVT cells in ``g1125`` (36 in the base grade): at these periods
+the loop does not need SLVT once the route is in.
 
 Verification
 ------------

@@ -235,3 +235,44 @@ tree exists. Area is the standard-cell area without taps.
      - 4,622
      - SIGNOFF PASS, then SIGNOFF PASS with --release; r23's figures exactly,
        134 min; full-outline abstract; Liberty views against sign-off
+   * - r25
+     - grade g1125 (888 ps): synthesis to global route, stage slack
+     - +3.0 (global route)
+     - 0
+     - +10.1
+     - 0
+     -
+     -
+     - same netlist as the base grade; the lane loop keeps 62 to 221 ps, two
+       clock-gate enables bind; no fix justified
+   * - r26
+     - hold ECO with an incremental detailed route, on r24's database
+     -
+     -
+     -
+     -
+     - 1,603
+     -
+     - about 1,600 markers that did not fall, DRT-1231 after 42 min; not adopted
+   * - r27
+     - base grade: make signoff at 8 threads from a fresh clone of 5d940e7,
+       then signoff run --release; its run of record
+     - +27.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,622
+     - SIGNOFF PASS, then SIGNOFF PASS with --release; r24's figures exactly,
+       168 min beside r28
+   * - r28
+     - grade g1125: make signoff at 8 threads from a fresh clone of 5d940e7;
+       its run of record, first closure attempt
+     - +22.1
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,627
+     - SIGNOFF FAIL on electrical only: 24 pins of one framer net at up to
+       330.8 ps slew at FF (limit 320); listed in signoff/pending; 173 min

@@ -5,7 +5,8 @@ path of a 136 GBd coherent-optics DSP. It turns each 49-bit FEC payload index
 into 64 amplitudes from {1, 3} with at most 16 outer amplitudes, and delivers
 8 amplitudes per clock. Eight unranking lanes, each with its own 256x128 count
 table SRAM, work on four interleaved blocks each. The block is implemented flat
-in ASAP7 for 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
+in ASAP7 for 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, and a second speed
+grade, `g1125`, builds the same design for 1.125 GHz (888 ps).
 
 ![Routed dm_top](runs/routed.png)
 
@@ -15,12 +16,16 @@ the channels and the band below the row, and the M7 supply straps.
 
 ## Targets and results
 
-Figures come from run r24, the run of record of release 1.0: `make signoff
+This table is the base grade's; the section Release 1.1 sets the `g1125`
+grade beside it. Figures come from run r24, the run of record of release
+1.0: `make signoff
 SIGNOFF_ARGS=--record` at the pinned 8 threads in a fresh clone of commit
 6cf8c6f with an empty build folder, which gave SIGNOFF PASS with every own
 check passing, and `signoff run --release` on its database, which gave
-SIGNOFF PASS too. r24 reproduced r23 (commit a9cb5b9, the same design, flow
-and constraints) figure for figure. A row that names another run comes from
+SIGNOFF PASS too. r27, the same command on commit 5d940e7 after the speed
+grade was added, reproduced r24 exactly, and so did `--release` on it. r24
+reproduced r23 (commit a9cb5b9, the same design, flow and constraints)
+figure for figure. A row that names another run comes from
 that run. SRAM timing and power rest on the typical-only fakeram view, with
 its 10% derate on timing, so every SRAM figure is an estimate.
 
@@ -90,6 +95,52 @@ track offset that the top must keep when it places an instance.
 `make handoff` builds all of them, and `make signoff` builds them from a
 clean checkout before it signs off. The views are not committed.
 
+## Release 1.1 (not declared)
+
+Release 1.1 adds the speed grade `g1125`: the same RTL, ports, cycle
+behaviour, outline and locked limits at a core clock of 888 ps (1.125 GHz,
+144 GBd at 128 symbols per clock). `make GRADE=g1125 ...` builds it in
+`build/g1125`, `signoff run signoff/dm_top.toml -D grade=g1125` signs it off
+as `dm_top-g1125`, and `make signoff` without the variable still builds and
+signs off the base grade. The specification's section Speed grades says
+what follows the period.
+
+The release is not declared. The grade's clean run of record, r28 (`make
+GRADE=g1125 signoff SIGNOFF_ARGS=--record`, 8 threads, fresh clone of commit
+5d940e7), met setup and hold in both modes at SS and FF and passed every
+check but one: `electrical` failed on 24 pins of one framer net whose slew
+reaches 330.8 ps at FF against 320 ps. The two items stand in
+`signoff/pending` with the figure and the reason, so a sign-off of the grade
+now ends SIGNOFF OPEN. r28 is the first of the closure attempts; the second
+(r29, below under Status) splits that net after the hold ECO's route. The
+base grade's run of record after the grade change, r27 (same commit), gave
+SIGNOFF PASS with r24's figures exactly, and `--release` on its database
+SIGNOFF PASS.
+
+| target | specification | base (r27, commit 5d940e7) | g1125 (r28, commit 5d940e7) |
+| --- | --- | --- | --- |
+| period | 941 ps and 888 ps, at SS | 941 ps | 888 ps |
+| setup, both modes, SS and FF | >= 0 | +27.7 ps (func, SS) | +22.1 ps (func, SS) |
+| hold, both modes, SS and FF | >= 0 | +10.0 ps (FF) | +9.6 ps (FF) |
+| slew | 320 ps | worst 296.5 ps (SS) | **24 pins over at FF, worst 330.8 ps**; 317.1 ps at SS |
+| clocks and port skew | ASAP7: 5% or 30 ps | port skew 31.7 of 47.05 ps, clock skew 69.0 ps | port skew 18.1 of 44.4 ps, clock skew 89.8 ps |
+| SRAM clock lead at FF (DR3) | >= 45 ps | 58.2 ps | 51.6 ps |
+| gate-level simulation | every run, both netlists | 24 of 24 | 24 of 24, at 888 ps |
+| equivalence, coverage, mutants | proved; 90%; 26 of 30 and 14 of 20 | pass; 100% / 99.1%; 29 of 30, 19 of 20 | the same |
+| throughput, latency | 8 per clock; at most 262 | 8.000; 257 | 8.000; 257 |
+| outline, keep-out, pins | 32,207.3 um2 at most; empty; sides | 32,207.22 um2; empty; pass | the same; abstract identical |
+| cells | estimate 50,000 | 26,300 synthesized, 28,397 final | 26,300 synthesized (same netlist), 28,467 final |
+| Vt mix | SLVT <= 32%, RVT >= 30% | 0.1 / 5.7 / 94.2% | 0.7 / 6.8 / 92.6% |
+| leakage at TT, before and after recovery | recorded | 1.119 to 1.044 mW (estimate) | 1.117 to 1.047 mW (estimate) |
+| power, workload at TT | recorded | 54.4 mW (estimate) | 56.2 mW (estimate) |
+| IR drop | 3% per rail | 0.73% (estimate) | 0.82% (estimate) |
+| routing, DRC, LVS | clean | 0 markers, pass | 0 markers, pass |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF FAIL on `electrical` only (OPEN with the pending rows); `--release` not run |
+
+Further figures of r28 (stage slack, leakage recovery, insertion delays,
+port timing, hand-off views) are in its run record and in the integration
+notes, which now carry a column for each grade.
+
 ## Status
 
 Closed: the specification, the reference model and its vectors, the RTL at
@@ -100,10 +151,26 @@ leakage recovery and hand-off views. The run of record, r24, is one
 clone of commit 6cf8c6f with an empty build folder. It took 134 minutes and
 gave SIGNOFF PASS in both modes at SS, TT and FF, with the outline goal in
 the locked limits, and every own check passed on the same build. It
-rewrote `runs/signoff.csv` exactly as r23 had left it. `signoff/pending`
-holds no row. Sign-off's timing checks on the hold ECO database of the same
-build also pass, so the leakage before recovery comes from a database that
-meets setup and hold (r23, r24).
+rewrote `runs/signoff.csv` exactly as r23 had left it. Sign-off's timing
+checks on the hold ECO database of the same build also pass, so the leakage
+before recovery comes from a database that meets setup and hold (r23, r24).
+After the speed-grade change the base grade's files changed, so it was
+built again from scratch: r27 (commit 5d940e7) reproduced r24 figure for
+figure and view for view (the GDS and SPEF by their date-free digests), and
+`--release` passed on it. `signoff/pending` holds no row of the base grade.
+
+Open misses, listed in `signoff/pending`:
+
+- Grade `g1125`, `electrical`, slew at FF in both modes (r28): 24 loads of
+  `u_framer/net2340`, a BUFx10 with 100 loads, see up to 330.8 ps against
+  the kit's 320 ps (317.1 ps at SS). The hold ECO stage splits nets over
+  300 ps before its route; on the detailed-route database this net read
+  270.9 ps, and the ECO's full route took it over the limit. The second
+  attempt, r29, splits the net after the route on r28's database
+  (`scripts/slew_eco_trial.tcl`); it is not a stage of the flow yet, and
+  the grade's next clean run of record, and the base grade's if the shared
+  hold ECO stage changes, are still to be run. r29's result is in its run
+  record.
 
 Since r21 the stitch keeps the registers of each clock gate together in
 their chain. A shift link between two gates lost the clock reconvergence
@@ -118,8 +185,25 @@ instead of 1,268, and hold at FF is +10.0 ps instead of +8.4 ps (r22, r23).
 | r21 | f9a4c27 | 14 | scan stage, r13 synthesis | 164 | SIGNOFF PASS |
 | r23 | a9cb5b9 | 8 | fresh clone, empty build folder | 298 | SIGNOFF PASS |
 | r24 | 6cf8c6f | 8 | fresh clone, empty build folder, new machine | 134 | SIGNOFF PASS, then `--release` SIGNOFF PASS |
+| r27 (base) | 5d940e7 | 8 | fresh clone, empty build folder, beside r28 | 168 | SIGNOFF PASS, then `--release` SIGNOFF PASS |
+| r28 (g1125) | 5d940e7 | 8 | fresh clone, empty build folder, beside r27 | 173 | SIGNOFF FAIL on `electrical` (slew at FF, one net) |
 
 Open, and not misses of any bar:
+
+- The hold ECO's route is a full route of the block (48 of r24's 50 ECO
+  minutes). OpenROAD's incremental detailed route of only the changed nets
+  was tried on r24's database (r26): every pass visited the whole die, about
+  1,600 spacing markers on M1 and M2 did not fall, and it stopped with
+  DRT-1231 on a pin that the repair had not touched after 42 minutes. The
+  flow keeps the full route; `scripts/eco_route_trial.sh` repeats the trial.
+- The GDS and SPEF carry their write dates, so their md5 sums change on
+  every rebuild; `scripts/view_digest.py` gives a digest without the dates,
+  which r24 and r27 share (`runs/r27_base_run_of_record.rst`).
+- The delivered `func.sdc` names reference pins picked with SS and FF
+  loaded together; sign-off picks one per corner. Measured with
+  `scripts/reference_pins.tcl`, the delivered pins lie within 0.9 ps of
+  sign-off's in the base grade and 2.0 ps in `g1125`, so every delivered
+  budget is that close to the one that sign-off timed (r27, r28).
 
 - Two mutants survive the bench within the bar: a reorder-buffer byte-group
   write enable stuck at 1 (survivor 12) and the table-write capture
@@ -188,17 +272,24 @@ The test command, which CI runs, is
 
     make ci
 
-It checks the model and the committed test cases, runs
-`signoff run signoff/dm_top.toml --only lock,design,bench,coverage,mutants`,
+It checks the model, the committed test cases and the grades' design
+descriptions (`designs/*.json`, which `scripts/grade_design.py` writes from
+`design.json`), runs
+`signoff run signoff/dm_top.toml --only lock,design,bench,coverage,mutants`
+and, for grade `g1125`, `--only lock,design,bench` at its period,
 the two-instance start test, the bench's `workload` and `spacing` runs from
 three random starts on an SRAM model whose write replaces the word, the flow through placement, the floorplan and
 scan check with its own failing case, `signoff run --early` on the placed
 database, and the project's own checks (four-state reset, scan shift through
 every chain, Vt mix and cell counts), each of which is also shown to fail on a
-bad input. From an empty build folder it takes 17 to 30 minutes on 8 cores,
+bad input, as is the date-free view digest. CI builds the base grade only. From an empty build folder it takes 17 to 30 minutes on 8 cores,
 depending on the machine. On the machine of r24 it took 17 minutes, most of
 it in the flow through placement (8 minutes), the random-start runs
 (4 minutes) and the bench, coverage and mutant step (2 minutes).
+
+Every target builds the base grade unless `GRADE=g1125` is given, which
+builds the 888 ps grade in `build/g1125` with its own checks' folder
+(`build/g1125/checks`); another value stops make.
 
 Other targets: `make flow` (synthesis to placement, timing reports and the
 picture); the stages `synth`, `scan`, `floorplan`, `pdn`, `global_place`,
@@ -213,8 +304,14 @@ clean checkout, runs the sign-off command and then the project's own checks
 on the final database (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`).
 From an empty build folder at 8 threads it took 150 minutes (r11), 297 on a
 slower machine (r13), 298 in r23, where the two detailed routes took 231, and
-134 on the machine of r24. A stage reruns when the content of one of its
-inputs changes.
+134 on the machine of r24, and 168 (base) and 173 (`g1125`) in r27 and r28,
+which ran side by side at 8 threads each. A stage reruns when the content of
+one of its inputs changes.
+`scripts/stage_slack.tcl` gives the worst setup slack at SS and hold slack
+at FF of each kind of path (lane-loop stages A to D, framer, intake, table
+write, ports) on any database from placement on.
+`scripts/view_digest.py` prints an md5 of a GDS or SPEF without its write
+dates.
 `make unit_placement` writes a table and a picture of where each unit's
 cells landed on the final database, and counts the hold buffers by area and
 load.
@@ -239,10 +336,11 @@ SymbiYosys (`sby`) with `yices-smt2` and `yosys-abc` (`make formal` only) and
 | `tb/` | the self-checking bench and the two-instance bench |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `tests/` | generated cases, the two-instance run and the checks' failing inputs |
-| `constraints/` | `func.sdc` and `shift.sdc` |
+| `constraints/` | `func.sdc` and `shift.sdc`, for both grades (`DM_GRADE`) |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `scripts/` | floorplan, scan, reset, Vt, cell-count and skew checks, CI, and the readings of the hand-off views (pins, clock arrivals, Liberty against sign-off, trial top) |
 | `formal/` | SymbiYosys checks of the mutant survivors and the writer of the mutant copies |
-| `signoff/` | `dm_top.toml` and the locked limits |
+| `signoff/` | `dm_top.toml`, the speed grades' files (`grades/`), the locked limits and the pending list |
+| `designs/` | the design description of grade `g1125` (generated from `design.json`) |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the layout picture |
