@@ -26,8 +26,8 @@ set_dont_use $repair_dont_use
 # The stage routes the whole block again from the guides. ECO_ROUTE=incremental
 # keeps every wire that the repair left alone and routes only the changed
 # nets; scripts/eco_route_trial.sh runs it beside the flow. On the routed
-# block it did not converge (1,604 spacing markers after three passes, run
-# r26), so the flow does not use it.
+# block it did not converge (about 1,600 markers that did not fall in two
+# passes, then DRT-1231 in the third; run r26), so the flow does not use it.
 set incremental [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental"}]
 
 # Each net's pins and each cell's master and place before the repair, so
@@ -119,8 +119,9 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 # second route in that session stuck at 1753 spacing markers (r08). The
 # incremental mode below removes only the wires of nets whose pins, or
 # whose cells' masters, places or orientations, differ from before the
-# repair, and every new net; in r26 it visited the whole die in each pass
-# and kept 1,604 spacing markers on M1 and M2.
+# repair, and every new net; in r26 it visited the whole die in each pass,
+# kept about 1,600 markers, nearly all spacing on M1 and M2, and stopped
+# with DRT-1231 in its third pass.
 set changed {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {

@@ -276,3 +276,14 @@ tree exists. Area is the standard-cell area without taps.
      - 4,627
      - SIGNOFF FAIL on electrical only: 24 pins of one framer net at up to
        330.8 ps slew at FF (limit 320); listed in signoff/pending; 173 min
+   * - r29
+     - grade g1125: the framer net split after the route, on r28's leakage
+       database, then fill, extraction and part of sign-off
+     - +23.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     -
+     - electrical, slack, clocks, routing, DRC, LVS, power pass; worst slew
+       299.5 ps; a trial, not yet in the flow

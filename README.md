@@ -112,7 +112,9 @@ check but one: `electrical` failed on 24 pins of one framer net whose slew
 reaches 330.8 ps at FF against 320 ps. The two items stand in
 `signoff/pending` with the figure and the reason, so a sign-off of the grade
 now ends SIGNOFF OPEN. r28 is the first of the closure attempts; the second
-(r29, below under Status) splits that net after the hold ECO's route. The
+(r29, below under Status) split that net after the hold ECO's route on r28's
+database, and sign-off's electrical, timing, routing, DRC and LVS checks
+then passed; it is a trial, not yet a stage of the flow or a clean run. The
 base grade's run of record after the grade change, r27 (same commit), gave
 SIGNOFF PASS with r24's figures exactly, and `--release` on its database
 SIGNOFF PASS.
@@ -167,10 +169,11 @@ Open misses, listed in `signoff/pending`:
   300 ps before its route; on the detailed-route database this net read
   270.9 ps, and the ECO's full route took it over the limit. The second
   attempt, r29, splits the net after the route on r28's database
-  (`scripts/slew_eco_trial.tcl`); it is not a stage of the flow yet, and
-  the grade's next clean run of record, and the base grade's if the shared
-  hold ECO stage changes, are still to be run. r29's result is in its run
-  record.
+  (`scripts/slew_eco_trial.tcl`): electrical, slack, clocks, routing, DRC,
+  LVS and power then pass (worst slew 299.5 ps at SS, setup +23.0 ps, hold
+  +9.5 ps). It is not a stage of the flow yet, and the grade's next clean
+  run of record with it, and the base grade's for the changed flow, are
+  still to be run (`runs/r29_g1125_slew_eco_trial.rst`).
 
 Since r21 the stitch keeps the registers of each clock gate together in
 their chain. A shift link between two gates lost the clock reconvergence
