@@ -139,6 +139,11 @@ SIGNOFF PASS.
 | routing, DRC, LVS | clean | 0 markers, pass | 0 markers, pass |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF FAIL on `electrical` only (OPEN with the pending rows); `--release` not run |
 
+The commits after 5d940e7 change documents, run records, the pending list,
+scripts that the flow does not call, and comments in `flow/eco.tcl`; a clean
+build of them reruns the hold ECO stage for its new text, with the same
+result.
+
 Further figures of r28 (stage slack, leakage recovery, insertion delays,
 port timing, hand-off views) are in its run record and in the integration
 notes, which now carry a column for each grade.
