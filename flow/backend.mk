@@ -1,6 +1,7 @@
 # BACK END
 # Clock tree, global and detailed route, hold repair on extracted parasitics
-# with a second detailed route, leakage recovery, then fill, the final
+# with a second detailed route, leakage recovery, a slew split that routes
+# again only when a net is over its threshold, then fill, the final
 # database and the GDS. Each
 # stage starts from the database of the one before it, so an edit reruns
 # only the stages from there on.
@@ -32,7 +33,12 @@ $(BUILD)/eco/dm_top.spef: $(call digest,flow/extract.tcl $(STAGE_SCRIPTS) $(BUIL
 $(BUILD)/leakage/dm_top.odb: $(call digest,flow/leakage.tcl $(BACKEND_SCRIPTS) $(BUILD)/eco/dm_top.odb $(BUILD)/eco/dm_top.spef)
 	$(call openroad_stage,leakage,leakage)
 
-$(FINAL)/dm_top.odb $(FINAL)/dm_top.gds $(FINAL)/dm_top.v &: $(call digest,flow/finish.tcl $(BACKEND_SCRIPTS) $(BUILD)/leakage/dm_top.odb)
+# A net that the hold ECO's route brought over the slew threshold is split,
+# and the block routed again. Otherwise the database passes unchanged.
+$(BUILD)/slew/dm_top.odb: $(call digest,flow/slew.tcl $(BACKEND_SCRIPTS) $(BUILD)/leakage/dm_top.odb $(BUILD)/eco/dm_top.spef)
+	$(call openroad_stage,slew,slew)
+
+$(FINAL)/dm_top.odb $(FINAL)/dm_top.gds $(FINAL)/dm_top.v &: $(call digest,flow/finish.tcl $(BACKEND_SCRIPTS) $(BUILD)/slew/dm_top.odb)
 	$(call openroad_stage,final,finish)
 
 # ROUTED TIMING
@@ -43,12 +49,13 @@ $(FINAL)/dm_top.spef: $(call digest,flow/extract.tcl $(STAGE_SCRIPTS) $(FINAL)/d
 $(FINAL)/timing_%.txt: $(call digest,flow/report_routed.tcl flow/backend.tcl constraints/%.sdc $(STAGE_SCRIPTS) $(FINAL)/dm_top.spef)
 	$(call openroad_stage,final,report_routed,MODE=$*,_$*)
 
-.PHONY: cts global_route detail_route eco leakage final routed_timing
+.PHONY: cts global_route detail_route eco leakage slew final routed_timing
 cts: $(BUILD)/cts/dm_top.odb
 global_route: $(BUILD)/global_route/dm_top.odb
 detail_route: $(BUILD)/detail_route/dm_top.odb
 eco: $(BUILD)/eco/dm_top.odb
 leakage: $(BUILD)/leakage/dm_top.odb
+slew: $(BUILD)/slew/dm_top.odb
 final: $(FINAL)/dm_top.gds
 routed_timing: $(FINAL)/timing_func.txt $(FINAL)/timing_shift.txt
 

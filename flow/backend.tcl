@@ -220,3 +220,48 @@ proc report_stage_timing {file title} {
   close $out
   puts [read [set in [open $file]]][close $in]
 }
+
+# A signal net of 17 pins or more whose loads see more than threshold ps of
+# slew at any corner is split in two. Its loads are halved along the longer
+# side of their spread, and each half gets a BUFx10 at its centre. Returns
+# the number of nets split.
+proc split_slow_nets {threshold prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 17} {
+      continue
+    }
+    set loads {}
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] -> x y
+        lappend loads [list $iterm $x $y]
+        set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+      }
+    }
+    if {$worst <= $threshold} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -real -index $axis $loads]
+    set middle [expr {[llength $loads] / 2}]
+    foreach half [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]] suffix {a b} {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]] / double([llength $half]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 2}]] / double([llength $half]) / $dbu}]
+      insert_buffer -buffer_cell BUFx10_ASAP7_75t_L \
+        -load_pins [lmap load $half {sta::find_pin [[lindex $load 0] getName]}] \
+        -location [list $x $y] \
+        -buffer_name ${prefix}_${split}_$suffix \
+        -net_name ${prefix}_net_${split}_$suffix
+    }
+    puts "[$net getName]: [llength $loads] loads at up to [format %.1f $worst] ps split in two"
+    incr split
+  }
+  return $split
+}

@@ -62,42 +62,7 @@ global_route -start_incremental
 # halved along the longer side of their spread, and each half gets a buffer
 # at its centre. On the routed block of commit 832d586 one reorder-buffer
 # net with 102 loads reached 339 ps at SS behind a BUFx10.
-set slew_threshold 300
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 17} {
-    continue
-  }
-  set loads {}
-  set worst 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] -> x y
-      lappend loads [list $iterm $x $y]
-      set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
-    }
-  }
-  if {$worst <= $slew_threshold} {
-    continue
-  }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set loads [lsort -real -index $axis $loads]
-  set middle [expr {[llength $loads] / 2}]
-  foreach half [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]] suffix {a b} {
-    set x [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]] / double([llength $half]) / $dbu}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 2}]] / double([llength $half]) / $dbu}]
-    insert_buffer -buffer_cell BUFx10_ASAP7_75t_L \
-      -load_pins [lmap load $half {sta::find_pin [[lindex $load 0] getName]}] \
-      -location [list $x $y] \
-      -buffer_name eco_slew_${split}_$suffix \
-      -net_name eco_slew_net_${split}_$suffix
-  }
-  puts "[$net getName]: [llength $loads] loads at up to [format %.1f $worst] ps split in two"
-  incr split
-}
+set split [split_slow_nets 300 eco_slew]
 puts "nets split for slew: $split"
 
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -1,4 +1,4 @@
-set start_db $::env(BUILD)/leakage/dm_top.odb
+set start_db $::env(BUILD)/slew/dm_top.odb
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/backend.tcl
 set reports $build/final

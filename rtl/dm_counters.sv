@@ -60,9 +60,10 @@ module dm_counters (
   end
 
   // STATUS FLAGS
+  // accept marks a block that blocks_in counts only at the next edge.
   always_ff @(posedge clk) begin
     core_reset_flag <= core_reset;
-    core_idle <= ~core_reset & ~run_core & (blocks_in == blocks_out);
+    core_idle <= ~core_reset & ~run_core & ~accept & (blocks_in == blocks_out);
   end
 
 endmodule

@@ -141,10 +141,18 @@ module dm_ring_slave #(
   end
 
   // COMMIT AND TABLE HANDSHAKE
+  // A ring reset does not cut the handshake short: the request stays up
+  // until the core's acknowledge is seen, so no new commit can start while
+  // an acknowledge of the old one is on its way. Only at a reset edge that
+  // sees the core in reset is the request dropped, which also clears it from
+  // power-up. The hold restarts at every reset edge that finds the request
+  // up, and covers an acknowledge that a core just out of reset may still
+  // send for a dropped request.
   logic       busy;
   logic       commit_accept;
   logic       commit_refuse;
   logic [2:0] spacing;
+  logic       request_dropped;  // the request, if any, is from before a ring reset
 
   assign busy = table_request | table_acknowledge_seen | (spacing != 3'd0);
   assign commit_accept = commit & ~busy & ~core_reset_seen;
@@ -152,8 +160,9 @@ module dm_ring_slave #(
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      table_request <= 1'b0;
-      spacing <= 3'd0;
+      table_request <= table_request & ~table_acknowledge_seen & ~core_reset_seen;
+      spacing <= table_request ? SPACING_HOLD : 3'd0;
+      request_dropped <= 1'b1;
     end else begin
       table_request <= commit_accept | (table_request & ~table_acknowledge_seen);
       if (commit_accept) begin
@@ -161,17 +170,21 @@ module dm_ring_slave #(
       end else if (spacing != 3'd0) begin
         spacing <= spacing - 3'd1;
       end
+      if (commit_accept) begin
+        request_dropped <= 1'b0;
+      end
     end
   end
 
   // WRITE_ERROR
   // table_error is held by the core while its acknowledge is high, so it is
-  // sampled only in the cycle that first sees the acknowledge.
+  // sampled only in the cycle that first sees the acknowledge. The answer to
+  // a request from before a ring reset is not reported.
   logic write_error;
   logic error_set;
   logic error_clear;
 
-  assign error_set = commit_refuse | (table_request & table_acknowledge_seen & table_error);
+  assign error_set = commit_refuse | (table_request & ~request_dropped & table_acknowledge_seen & table_error);
   assign error_clear = status_write & data[3];
 
   always_ff @(posedge ring_clk) begin
