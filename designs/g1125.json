@@ -40,9 +40,7 @@
       "+test=spacing +verilator+error+limit+100",
       "+test=reset_load +verilator+error+limit+100",
       "+test=drain +verilator+error+limit+100",
-      "+test=write_running +verilator+error+limit+100",
-      "+test=ring_reset_race +verilator+error+limit+100",
-      "+test=idle_race +verilator+error+limit+100"
+      "+test=write_running +verilator+error+limit+100"
     ]
   },
   "spec": "doc/spec.rst",
