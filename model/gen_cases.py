@@ -73,7 +73,8 @@ def main():
     table = model.counts()
     write_table(arguments.out / "table.hex", table)
     generator = random.Random(1)
-    write_vectors(arguments.out / "random.hex", [generator.randrange(LIMIT) for _ in range(320)], table)
+    indices = [generator.randrange(LIMIT) for _ in range(320)]
+    write_vectors(arguments.out / "random.hex", indices, table)
     write_vectors(arguments.out / "edges.hex", edge_indices(table), table)
 
     # The reload run loads counts of 12-bit precision first, so every entry from length 13 up differs.
@@ -86,6 +87,17 @@ def main():
     words[255] = 0
     spoiled = model.table_from_words(words)
     write_vectors(arguments.out / "random_w255_zero.hex", [generator.randrange(LIMIT) for _ in range(64)], spoiled, code_book=False)
+
+    # Word 0 is read only at position 63 with 1 to 4 outer amplitudes left, so
+    # a zero word 0 changes only some blocks. The indices are the first 64 of
+    # random.hex in the same order, so the bench sends the same blocks under
+    # either table.
+    words = model.table_words(table)
+    words[0] = 0
+    spoiled = model.table_from_words(words)
+    changed = [model.unrank(index, table) != model.unrank(index, spoiled) for index in indices[:24]]
+    assert sum(changed) >= 4
+    write_vectors(arguments.out / "random_w0_zero.hex", indices[:64], spoiled, code_book=False)
 
 
 if __name__ == "__main__":

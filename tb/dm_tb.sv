@@ -42,6 +42,7 @@ module dm_tb;
   localparam int SET_EDGES = 1;
   localparam int SET_COARSE = 2;
   localparam int SET_SPOILED = 3;
+  localparam int SET_SPOILED_WORD_0 = 4;
   localparam int SET_DEPTH = 512;
 
   // PORTS
@@ -120,9 +121,9 @@ module dm_tb;
   // TEST DATA
   logic [127:0] table_main [0:255];
   logic [127:0] table_coarse [0:255];
-  logic [115:0] vectors [0:3][0:SET_DEPTH-1];
+  logic [115:0] vectors [0:4][0:SET_DEPTH-1];
   logic [115:0] vector_load [0:SET_DEPTH-1];
-  int           vector_count [0:3];
+  int           vector_count [0:4];
 
   task automatic read_vectors(input int set, input string path);
     for (int i = 0; i < SET_DEPTH; i++)
@@ -205,6 +206,7 @@ module dm_tb;
   logic [48:0] offer_index;
   logic [63:0] offer_word;
   int          gap_left;
+  int          offer_edge;                 // no index is offered before this edge
   bit          gap_random;
   int          gap_fixed;
   int          last_accept;
@@ -364,7 +366,7 @@ module dm_tb;
     // Offer the next index
     if (!offer_pending && gap_left > 0)
       gap_left--;
-    if (!offer_pending && gap_left == 0 && blocks_offered < blocks_queued) begin
+    if (!offer_pending && gap_left == 0 && blocks_offered < blocks_queued && t >= offer_edge) begin
       offer_index = vectors[vector_set][vector_next % vector_count[vector_set]][112:64];
       offer_word = vectors[vector_set][vector_next % vector_count[vector_set]][63:0];
       vector_next++;
@@ -1459,6 +1461,236 @@ module dm_tb;
     blocks_queued = blocks_offered;
   endtask
 
+  // Blocks still queued by an earlier part of the run are finished, RUN is
+  // cleared and the core drained, so that another part can start from reset.
+  task automatic settle(input string what);
+    all_sent(40000, what);
+    wait_flight_empty(400, what);
+    clear_run();
+    wait_idle_drained(20, what);
+  endtask
+
+  // COMMIT RIGHT AFTER A RING RESET
+  // Commit A rewrites word 0 with its own value at ring edge R, ring_rst_n is
+  // low at R+1 alone, and commit B at R+2 finds TABLE_ADDR and the data
+  // registers cleared, so it would write zeros to word 0. B is either refused
+  // and flagged, or taken, and then the lanes must show the zero word. The
+  // first round has no core reset. In the others rst_n falls in the middle of
+  // the first to fourth clk cycle after R+2, about 0.5 to 4.2 ns after it,
+  // and stays low for 25 ns.
+  task automatic run_ring_reset_race();
+    logic [31:0] value;
+    int          edge_number;
+    int          set;
+    bit          taken;
+    realtime     commit_time;
+    realtime     fall_time;
+
+    power_up(1'b1);
+    load_table(KIND_BROADCAST, 1'b0);
+    for (int round = 0; round < 9; round++) begin
+      wait_status(STATUS_BUSY, 32'h0, 10, "BUSY before commit A");
+      write_word(8'd0, table_main[0]);
+      ring_rst_level = 1'b0;
+      ring_idle(1);
+      ring_rst_level = 1'b1;
+      ring_write(REG_TABLE_WRITE, 32'h0);
+      commit_time = $realtime + RING_PERIOD / 2.0;
+
+      // Without a core reset, BUSY must be clear for a flit 8 edges after
+      // the edge that sampled ring_rst_n low.
+      fall_time = 0.0;
+      if (round == 0) begin
+        ring_idle(6);
+        read_reg(REG_STATUS, value, edge_number);
+        if (value[1] !== 1'b0)
+          fail($sformatf("ring edge %0d: STATUS %h 8 edges after a one-cycle ring reset, expected BUSY clear", edge_number, value));
+      end
+      if (round > 0) begin
+        #(commit_time - $realtime);
+        repeat (1 + (round - 1) % 4)
+          @(posedge clk);
+        rst_request = 1'b0;
+        @(negedge rst_n);
+        fall_time = $realtime - commit_time;
+        #(25.0);
+        rst_request = 1'b1;
+      end
+
+      wait_status(STATUS_BUSY | STATUS_CORE_RESET, 32'h0, 20, "commit after a ring reset");
+      read_reg(REG_STATUS, value, edge_number);
+      taken = !value[3];
+      if ((value & 32'h7) != STATUS_IDLE)
+        fail($sformatf("ring edge %0d: STATUS %h after a commit that followed a ring reset, expected IDLE", edge_number, value));
+      if (round == 0)
+        $display("commit after a ring reset without a core reset: %s", taken ? "taken" : "refused");
+      else
+        $display("commit after a ring reset, rst_n low %0.3f ns after it: %s", fall_time, taken ? "taken" : "refused");
+      expect_reg(REG_TABLE_ADDR, 32'hFFFF_FFFF, taken ? 32'h1 : 32'h0, "TABLE_ADDR after a commit that followed a ring reset");
+      if (!taken)
+        ring_write(REG_STATUS, STATUS_WRITE_ERROR);
+
+      // Both sets hold the same indices in the same order, and the first 24
+      // include six whose word changes with word 0.
+      set = taken ? SET_SPOILED_WORD_0 : SET_RANDOM;
+      vector_set = set;
+      vector_next = 0;
+      run_blocks(set, 24, "blocks after a commit that followed a ring reset");
+
+      if (taken) begin
+        write_word(8'd0, table_main[0]);
+        wait_status(STATUS_BUSY, 32'h0, 10, "restoring word 0");
+        expect_reg(REG_STATUS, 32'hF, STATUS_IDLE, "restoring word 0");
+      end
+    end
+
+    // A ring reset of 8 cycles from the edge after a commit outlasts the
+    // handshake, so the first flit after it finds BUSY clear.
+    wait_status(STATUS_BUSY, 32'h0, 10, "BUSY before a long ring reset");
+    write_word(8'd0, table_main[0]);
+    ring_rst_level = 1'b0;
+    ring_idle(8);
+    ring_rst_level = 1'b1;
+    read_reg(REG_STATUS, value, edge_number);
+    if ((value & 32'hF) != STATUS_IDLE)
+      fail($sformatf("ring edge %0d: STATUS %h at the first edge after an 8-cycle ring reset that met a commit, expected IDLE alone",
+                     edge_number, value));
+
+    // A core reset that starts just after a commit holds the core before it
+    // takes the request, and a one-cycle ring reset follows before the ring
+    // side sees CORE_RESET. The request must survive both, so the word is
+    // written once the core is out of reset: zeros to word 0, which the lanes
+    // must then show.
+    wait_status(STATUS_BUSY, 32'h0, 10, "BUSY before a commit met by both resets");
+    write_word(8'd0, '0);
+    #(3.5);
+    rst_request = 1'b0;
+    ring_rst_level = 1'b0;
+    ring_idle(1);
+    ring_rst_level = 1'b1;
+    ring_idle(1);
+    #(19.0);
+    rst_request = 1'b1;
+    wait_status(STATUS_BUSY | STATUS_CORE_RESET, 32'h0, 20, "commit met by both resets");
+    expect_reg(REG_STATUS, 32'hF, STATUS_IDLE, "STATUS after a commit met by both resets");
+    vector_set = SET_SPOILED_WORD_0;
+    vector_next = 0;
+    run_blocks(SET_SPOILED_WORD_0, 24, "blocks after a commit met by both resets");
+    write_word(8'd0, table_main[0]);
+    wait_status(STATUS_BUSY, 32'h0, 10, "restoring word 0");
+
+    set_run(KIND_WRITE);
+    send_blocks(SET_RANDOM, 16, 1'b0);
+  endtask
+
+  // IDLE AROUND THE FALL OF RUN
+  task automatic set_clk_period(input real period);
+    clk_high = real'(int'(period * 1000.0) / 2) / 1000.0;
+    clk_low = period - clk_high;
+  endtask
+
+  // One index is offered at the last clk edge before RUN changes, or at the
+  // first, second or third after it, while STATUS is read at every ring edge
+  // until the block has left. IDLE must stay clear while a block is in
+  // flight. At 0.941 ns the core has seen RUN fall and taken the index within
+  // four clk cycles of the change, less than a ring period, so a flaw of IDLE
+  // in those cycles could never meet a ring edge. The core clock is slowed
+  // to 1.60 to 1.76 ns around the write of CTRL, so that the next ring edge
+  // falls among them.
+  task automatic run_idle_race();
+    localparam int ROUNDS = 20;
+    int          read_edge [$];
+    bit          read_idle [$];
+    realtime     slow;
+    realtime     change_time;
+    int          change_edge;               // last clk edge at or before the change of RUN
+    int          offset;
+    int          first;
+    bit          accepted;
+    int          idle_reads;
+    int          wrong_read;
+    int          accepted_count [0:3];
+    int          latest_accepted;
+    int          earliest_refused;
+
+    start(KIND_BROADCAST);
+    accepted_count = '{default: 0};
+    latest_accepted = -1;
+    earliest_refused = NEVER;
+    for (int round = 0; round < ROUNDS; round++) begin
+      wait_flight_empty(400, "block before a RUN race");
+      clk_cycles(LATENCY + BEATS);
+      slow = 1.60 + 0.04 * (round / 4);
+      set_clk_period(slow);
+      ring_idle(2);
+
+      // RUN changes at the second ring edge after the write is driven.
+      run_steady = 1'b0;
+      ring_write(REG_CTRL, 32'h0);
+      run_clear_edge = ring_last_edge;
+      change_time = $realtime + 1.5 * RING_PERIOD;
+      change_edge = cycle + int'($floor((change_time - clk_edge_time[cycle % HISTORY]) / slow));
+      offset = round % 4;
+      offer_edge = change_edge + offset;
+      first = accepted_total;
+      send_blocks(SET_RANDOM, 1, 1'b0);
+
+      read_edge.delete();
+      read_idle.delete();
+      for (int i = 0; i < 8 || flight_edge.size() > 0; i++) begin
+        ring_step(1'b1, make_flit(KIND_READ, 6'd0, REG_STATUS, 32'h0));
+        if (i > 0) begin
+          if (!ring_seen_valid)
+            fail($sformatf("ring edge %0d: no answer to a read of STATUS", ring_last_edge - 1));
+          read_idle.push_back(ring_seen[0]);
+        end
+        read_edge.push_back(ring_last_edge);
+        if (i == 2)
+          ready_forbidden = 1'b1;
+        if (i == 6)
+          set_clk_period(period_ns);
+      end
+      ring_idle(1);
+      read_idle.push_back(ring_seen[0]);
+
+      accepted = accepted_total > first;
+      idle_reads = 0;
+      wrong_read = 0;
+      if (accepted) begin
+        for (int i = read_edge.size() - 1; i >= 0; i--)
+          if (read_idle[i] && ring_edge_cycle[read_edge[i] % HISTORY] < final_beat_edge - 1) begin
+            idle_reads++;
+            wrong_read = read_edge[i];
+          end
+        if (idle_reads > 0)
+          fail($sformatf("ring edge %0d (%0t): IDLE reads 1 at clk edge %0d, with the block accepted at edge %0d in flight until edge %0d (%0d such reads)",
+                         wrong_read, ring_edge_time[wrong_read % HISTORY], ring_edge_cycle[wrong_read % HISTORY],
+                         last_accept, final_beat_edge, idle_reads));
+        if (last_accept != offer_edge)
+          fail($sformatf("index offered at edge %0d accepted at edge %0d", offer_edge, last_accept));
+        accepted_count[offset]++;
+        latest_accepted = offset > latest_accepted ? offset : latest_accepted;
+      end else begin
+        earliest_refused = offset < earliest_refused ? offset : earliest_refused;
+      end
+      $display("RUN race %0d: clk %0.2f ns, index offered at edge %0d after RUN changed: %s, IDLE read 1 in flight %0d times",
+               round, slow, offset, accepted ? "accepted" : "not accepted", idle_reads);
+      wait_idle_drained(20, "idle after a RUN race");
+      offer_edge = 0;
+      set_run(KIND_WRITE);
+    end
+
+    // The last edge that accepts an index is the one at which the core sees
+    // RUN fall, and the offers must have reached past it.
+    if (latest_accepted >= 0)
+      $display("rounds with the index accepted at the edge at which the core sees RUN fall: %0d", accepted_count[latest_accepted]);
+    if (latest_accepted < 0 || earliest_refused != latest_accepted + 1)
+      fail($sformatf("offers accepted up to edge %0d and refused from edge %0d after RUN changed, so the edge at which RUN falls was not found",
+                     latest_accepted, earliest_refused));
+
+    send_blocks(SET_RANDOM, 16, 1'b0);
+  endtask
+
   // SCENARIO
   string test;
   int    seed;
@@ -1493,6 +1725,7 @@ module dm_tb;
     offer_index = '0;
     offer_word = '0;
     gap_left = 0;
+    offer_edge = 0;
     gap_random = 1'b0;
     gap_fixed = 0;
     last_accept = -NEVER;
@@ -1537,6 +1770,7 @@ module dm_tb;
     read_vectors(SET_EDGES, "tests/cases/edges.hex");
     read_vectors(SET_COARSE, "tests/cases/random_p12.hex");
     read_vectors(SET_SPOILED, "tests/cases/random_w255_zero.hex");
+    read_vectors(SET_SPOILED_WORD_0, "tests/cases/random_w0_zero.hex");
 
     case (test)
       "workload":      run_workload();
@@ -1551,10 +1785,16 @@ module dm_tb;
       "ring_reset": begin
         run_ring_reset();
         run_ring_reset_commit();
+        settle("end of the ring reset commits");
+        run_ring_reset_race();
       end
       "spacing":       run_spacing();
       "reset_load":    run_reset_load();
-      "drain":         run_drain();
+      "drain": begin
+        run_drain();
+        settle("end of the drain");
+        run_idle_race();
+      end
       "write_running": run_write_running();
       default:         fail($sformatf("unknown test %s", test));
     endcase
