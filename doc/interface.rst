@@ -52,7 +52,8 @@ Ports
    * - ``ring_clk``
      - in
      -
-     - ring clock, 5 ns, asynchronous to ``clk``
+     - ring clock, 5 ns (a slower ring clock is not supported), asynchronous
+       to ``clk``
    * - ``ring_rst_n``
      - in
      - ``ring_clk``
@@ -238,8 +239,9 @@ STATUS bits:
   core by up to three ring cycles.
 - BUSY is 1 from an accepted commit until the core has written the word and
   the handshake has returned, and for at least 7 ring cycles after the commit.
-- CORE_RESET is 1 while the core is in reset, as seen through a synchronizer.
-  It reads 1 from power-up until the first core reset has ended.
+- CORE_RESET is 1 while the core is in reset, as seen through a synchronizer,
+  so, like IDLE, it follows the core by up to three ring cycles. Before the
+  first core reset its value is undefined.
 - The synchronizers of IDLE and CORE_RESET have no reset. They follow the
   core through a ring reset, so both bits are valid in the first ring cycle
   after one.
@@ -292,11 +294,20 @@ Outcomes where requests meet:
        is refused with WRITE_ERROR
    * - core reset with a commit pending
      - the commit completes after the reset ends (written if the core is
-       then idle, else flagged); the SRAMs keep their contents
+       then idle, else flagged); the word may already have been written
+       before the reset, also when it is then flagged; the SRAMs keep their
+       contents
    * - ring reset with a commit pending
-     - the ring side drops the commit; a core write already under way may
-       still complete; BUSY reads 1 until the core's acknowledge has fallen,
-       and WRITE_ERROR stays 0 whatever the core answers
+     - the ring side keeps its request until the core's acknowledge is seen,
+       so the word is written if the core is idle and refused if not; a reset
+       edge that finds CORE_RESET at 1 drops the request, and the word may
+       then be written or not; WRITE_ERROR stays 0 whatever the core answers;
+       BUSY reads 1 until the handshake has returned, and the 7-cycle hold
+       restarts at each reset edge that finds the request up (a hold whose
+       request has fallen ends with the reset); while ``clk`` runs and the
+       core stays out of reset, BUSY is 0 for a flit accepted 8 or more ring
+       edges after the last edge that samples ``ring_rst_n`` low, and for
+       the first flit after a ring reset of 8 cycles or more
    * - read of BLOCKS_IN or BLOCKS_OUT while the core counts
      - returns a copy that is at most 10 ring cycles old (see below)
    * - write to TABLE_DATA or TABLE_ADDR while BUSY
@@ -310,8 +321,10 @@ block at the edge that puts its last beat on the ports (A+263). Both are 32 bits
 wide, both cleared by a core reset. The
 ring side keeps a copy of both, which a handshake refreshes continuously. A
 read of either register returns values that the core's counters held at some
-``clk`` edge at most 10 ring cycles (50 ns) before the read flit was accepted.
-Both values of a copy come from the same ``clk`` edge. After traffic stops, a
+``clk`` edge at most 10 ring cycles (50 ns) before the read flit was accepted,
+while ``clk`` runs; with ``clk`` stopped a read returns the last copy taken.
+Both values of a copy come from the same ``clk`` edge. A read never returns an
+older copy than an earlier read returned. After traffic stops, a
 read accepted 10 ring cycles or more after the last beat left returns the final
 counts.
 
@@ -332,7 +345,9 @@ side.
 ``ring_rst_n`` is synchronous to ``ring_clk``. A flit is not accepted, and not
 passed on, at an edge that samples ``ring_rst_n`` low, and ``ring_out_valid``
 is low in the cycle after such an edge. The ring registers take their reset
-values at the edge after each edge that samples ``ring_rst_n`` low. A flit
+values at the edge after each edge that samples ``ring_rst_n`` low, except
+the table request, which follows the ring-reset row of the table load
+outcomes. A flit
 accepted at the first edge that samples ``ring_rst_n`` high again is handled
 normally. A ring reset clears RUN, so the core stops taking indices, lets the
 blocks in flight finish and goes idle.

@@ -37,9 +37,9 @@ index - N(n, b) and b decrements. If not, the amplitude is inner.
 Because floor26 never rounds up, N(n+1, b) <= N(n, b) + N(n, b-1), and the
 index stays below N(n+1, b) at every step. Three sizes follow from that:
 
-- The code book has N(64, 16) = 713,250,287,124,480 words, which is more than
-  2^49 = 562,949,953,421,312, so every index below 2^49 has a word. The
-  rounding costs 163,532,629 words of the exact count.
+- The code book has N(63, 16) + N(63, 15) = 713,250,299,707,392 words, which
+  is more than 2^49 = 562,949,953,421,312, so every index below 2^49 has a
+  word. The rounding costs 150,949,717 words of the exact count.
 - The largest count that a lane reads is N(63, 16) = 539,822,712,160,256,
   below 2^49. Index, count and difference all fit in 49 bits.
 - That count has 49 significant bits, so the largest exponent in the table is
@@ -445,7 +445,8 @@ A reset of one domain alone does this:
    * - core side of the table handshake
      - cleared, so a pending request is taken again after the reset and the
        word may be written twice, which is harmless
-     - a write under way completes
+     - runs on, since the ring side keeps its request until the core
+       acknowledges it, unless a reset edge sees CORE_RESET at 1
    * - ring registers
      - kept, CORE_RESET reads 1
      - cleared, RUN falls, flits dropped
@@ -922,6 +923,16 @@ prints ``FIGURE latency_cycles`` in every run and
 - ring resets that meet a pending table commit, on a running and on an idle
   core, followed by a normal table load,
 - core resets that meet a pending table commit while RUN is set,
+- in the ``ring_reset`` run, a commit at the first edge after a one-cycle
+  ring reset that met a pending commit, with a core reset whose start is
+  swept over the next ring cycle and without one, BUSY 8 edges after that
+  reset and after one of 8 cycles, and a commit met by a core reset and then
+  a ring reset before the ring side sees CORE_RESET, each word read back
+  through the lanes,
+- in the ``drain`` run, an index accepted at the edge at which the core sees
+  RUN fall, with STATUS read in every ring cycle until the block has left
+  (the core clock is slowed to 1.60 to 1.76 ns around the write of CTRL, so
+  that a ring edge can fall in the cycle after that edge),
 - ring forwarding, reads and broadcast writes,
 - the counter copies after traffic stops, within their bound.
 
