@@ -69,7 +69,8 @@ Every signal pin is a 0.024 um wide stub, 0.084 um deep, at the outline: on
 M4 on the west and east edges and on M5 on the south edge, at a pitch of
 0.192 um within a bus. The north edge has no pin. The table gives the
 centres as the LEF has them (``scripts/lef_pins.py`` on the abstract of run
-r24), along the edge from the south or the west.
+r24, which r30's equals byte for byte), along the edge from the south or the
+west.
 
 .. list-table::
    :header-rows: 1
@@ -166,9 +167,9 @@ The commit spacing of a table load holds only while ``clk`` runs at its full
 rate, so tables must be loaded with ``clk`` running at the grade's period.
 
 The clock insertion delay, the mean clock arrival at the registers in the
-sign-off timing of run r24, is 363 ps for ``clk`` and 170 ps for ``ring_clk``
-at SS, and 214 ps and 97 ps at FF. The latest registers see 399 ps and 180 ps
-at SS, and 237 ps and 104 ps at FF (``scripts/clock_arrivals.tcl``, r24). The
+sign-off timing of run r30, is 435 ps for ``clk`` and 186 ps for ``ring_clk``
+at SS, and 256 ps and 106 ps at FF. The latest registers see 459 ps and 200 ps
+at SS, and 272 ps and 113 ps at FF (``scripts/clock_arrivals.tcl``, r30). The
 Liberty views carry the block's paths with these delays inside, so the top
 balances its own tree against the views and not against these figures.
 
@@ -177,23 +178,23 @@ balances its own tree against the views and not against these figures.
 
    * - clock
      - corner
-     - base, mean / latest (r24, r27)
+     - base, mean / latest (r30)
      - g1125, mean / latest (r28)
    * - ``clk``
      - SS
-     - 363 / 399
+     - 435 / 459
      - 376 / 410
    * - ``clk``
      - FF
-     - 214 / 237
+     - 256 / 272
      - 220 / 236
    * - ``ring_clk``
      - SS
-     - 170 / 180
+     - 186 / 200
      - 171 / 180
    * - ``ring_clk``
      - FF
-     - 97 / 104
+     - 106 / 113
      - 97 / 104
 
 Port timing
@@ -294,11 +295,11 @@ of run r24 (r27 gave the same), and the same for grade ``g1125`` from r28. Scan 
      - clock to output
 
 Every budget has a minimum of 0 ps outside. The worst output hold slack in
-sign-off is 73.8 ps at FF (``amp_data[0]``). A Liberty arc counts from the
+sign-off is 77.8 ps at FF (``ring_out_data[37]``). A Liberty arc counts from the
 block's clock pin, whereas a budget counts from the mean register arrival,
 so the two are never compared directly. The arcs lie below sign-off's port
 paths by sign-off's 5% derates and the driving cell on the clock port, which
-the views leave out. *r24: Liberty views against the sign-off port paths*
+the views leave out. *r30: Liberty views against the sign-off port paths*
 gives every arc at both corners with its difference taken apart.
 
 Resets and start
@@ -413,10 +414,10 @@ from its M7 pins with 3 mW for each SRAM at full-rate reads. The top's own
 drop, from the bumps down to the block's M7 pins, must stay within the chip's
 budget less that 3%.
 
-One instance draws 54.4 mW at TT in the workload run, 47.9 mW of it in the
-eight SRAMs, so the 64 instances draw about 3.5 W. Its leakage at TT is
-1.044 mW, 1.031 mW of it in the SRAMs. Its worst static drop is 0.73% with
-3 mW counted for each SRAM (runs r23 and r24). In grade ``g1125`` one
+One instance draws 54.8 mW at TT in the workload run, so the 64 instances
+draw about 3.5 W. Its leakage is dominated by the SRAMs' 1.031 mW; the
+standard cells leak 142 uW at SS after recovery (flow figure). Its worst
+static drop is 0.76% with 3 mW counted for each SRAM (run r30). In grade ``g1125`` one
 instance draws 56.2 mW at TT in the workload run at 888 ps, 49.3 mW of it in
 the SRAMs, so the 64 instances draw about 3.6 W; its leakage at TT is
 1.047 mW after recovery (1.117 mW before), and its worst drop 0.82% (r28).
@@ -482,20 +483,20 @@ Hand-off views
 
 The Liberty views hold the block's own delays, without the derates and the
 clock uncertainty of sign-off, so the top applies its own. Each output has one
-clock-to-output arc, and it is the late path. In r24 the early paths lie up to
-767 ps below it at SS on the ring outputs (366 ps at FF), 109 ps on
-``idx_ready`` and 17 ps on the amplitudes, so hold between instances on the
+clock-to-output arc, and it is the late path. In r30 the early paths lie up to
+666 ps below it at SS on the ring outputs (319 ps at FF), 171 ps on
+``idx_ready`` and 20 ps on the amplitudes, so hold between instances on the
 ring links must be checked flat, with the netlist and SPEF, and not from the
 views. Each view was written in a session with that corner alone, from the
 functional SDC without ``set_driving_cell``.
 
-For a first budget of those links, the port paths of r24 with sign-off's
-derates give the earliest ring output 179.7 ps after the ``ring_clk`` edge
-at FF (``ring_out_data[20]``) and 345 ps at SS, and the ring inputs need at
-most 70.4 ps and 114.7 ps of hold after that edge. Both figures count from
+For a first budget of those links, the port paths of r30 with sign-off's
+derates give the earliest ring output 196.2 ps after the ``ring_clk`` edge
+at FF (``ring_out_data[27]``) and 387.2 ps at SS, and the ring inputs need at
+most 70.7 ps and 112.2 ps of hold after that edge. Both figures count from
 the edge ahead of sign-off's driving cell on ``ring_clk``, so its delay
 cancels in the difference. A link
-between two instances on the same edge therefore keeps about 101 ps of hold
+between two instances on the same edge therefore keeps about 117 ps of hold
 margin at FF after sign-off's 8 ps of hold uncertainty. The ``ring_clk``
 skew between neighbours, with the receiver late, must stay within it, while
 the link's wire adds to it.

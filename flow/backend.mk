@@ -35,8 +35,10 @@ $(BUILD)/leakage/dm_top.odb: $(call digest,flow/leakage.tcl $(BACKEND_SCRIPTS) $
 
 # A net that the hold ECO's route brought over the slew threshold is split,
 # and the block routed again. Otherwise the database passes unchanged.
+# The copy keeps the leakage database's date, so it is touched.
 $(BUILD)/slew/dm_top.odb: $(call digest,flow/slew.tcl $(BACKEND_SCRIPTS) $(BUILD)/leakage/dm_top.odb $(BUILD)/eco/dm_top.spef)
 	$(call openroad_stage,slew,slew)
+	touch $@
 
 $(FINAL)/dm_top.odb $(FINAL)/dm_top.gds $(FINAL)/dm_top.v &: $(call digest,flow/finish.tcl $(BACKEND_SCRIPTS) $(BUILD)/slew/dm_top.odb)
 	$(call openroad_stage,final,finish)

@@ -10,50 +10,47 @@ grade, `g1125`, builds the same design for 1.125 GHz (888 ps).
 
 ![Routed dm_top](runs/routed.png)
 
-The picture is the final database of run r24: the SRAM row along the north
+The picture is the final database of run r30: the SRAM row along the north
 edge in four facing pairs, the keep-out in the northeast corner, the logic in
 the channels and the band below the row, and the M7 supply straps.
 
 ## Targets and results
 
 This table is the base grade's; the section Release 1.1 sets the `g1125`
-grade beside it. Figures come from run r24, the run of record of release
-1.0: `make signoff
-SIGNOFF_ARGS=--record` at the pinned 8 threads in a fresh clone of commit
-6cf8c6f with an empty build folder, which gave SIGNOFF PASS with every own
-check passing, and `signoff run --release` on its database, which gave
-SIGNOFF PASS too. r27, the same command on commit 5d940e7 after the speed
-grade was added, reproduced r24 exactly, and so did `--release` on it. r24
-reproduced r23 (commit a9cb5b9, the same design, flow and constraints)
-figure for figure. A row that names another run comes from
-that run. SRAM timing and power rest on the typical-only fakeram view, with
-its 10% derate on timing, so every SRAM figure is an estimate.
+grade beside it. Figures come from run r30, the base grade's run of record
+after the RTL change of commit 19aaab7: the flow at the Makefile's pinned 8
+threads in a fresh clone of commit 808c5e7 with an empty build folder, then
+`make signoff SIGNOFF_ARGS=--record` in the same clone at commit 2805c92
+(the commits between touch no input of a stage), which gave SIGNOFF PASS
+with every own check passing. A row that names another run comes from that
+run. SRAM timing and power rest on the typical-only fakeram view, with its
+10% derate on timing, so every SRAM figure is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | amplitudes | bit-exact against the model | 12 bench runs pass, every amplitude checked | bench, gatesim |
 | throughput | 8 amplitudes per clock | 8.000 | bench workload |
 | latency | at most 262 cycles | 257 for every block | bench, all runs |
-| setup, both modes, SS and FF | >= 0 at 941 ps | +27.7 ps worst (func, SS) | r24 |
-| hold, both modes, SS and FF | >= 0 | +10.0 ps worst (FF) | r24 |
-| clocks and port skew | ASAP7: 5% or 30 ps | pass; port skew 31.7 ps of 47.05, clock skew 69 ps | r24 |
-| gate-level simulation | every run, synthesized and final netlist | 24 of 24 | r24 |
-| equivalence, RTL match | proved | pass | r24 |
-| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | r24 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 12 and 106 under Status | r24 |
-| outline | 2:1 at 54% starting utilization; die at most 32,207.3 um2 | 253.8 x 126.9 um (32,207.22 um2), 53.82% | r02, r24 |
-| keep-out | NE, W/5 x H/3, empty | 50.76 x 42.39 um, empty | r24, `make check_floorplan_final` |
-| SRAM channels | >= 13 um (DR1) | 16.78 um, 14.58 um of rows | r02 |
-| SRAM clock lead at FF (DR3) | >= 45 ps | 58.2 ps least, extracted | r24, `make check-skew` |
-| cells | estimate 50,000 | 26,300 synthesized, 26,270 placed, 28,397 final | r24 |
-| Vt mix | SLVT <= 32%, RVT >= 30% | SLVT 0.1%, LVT 5.7%, RVT 94.2% | r24 |
-| scan | full scan, 9 chains | 6,479 flops, chains of 759 to 760 and 401, shift simulated | r24 |
-| IR drop | 3% per rail with 3 mW per SRAM | 0.73% (5.1 mV), an estimate | r24 |
-| power, workload | recorded | 54.4 mW, 47.9 mW of it the SRAMs' (estimate) | r24 |
-| leakage | TT before and after recovery | 1.119 to 1.044 mW at TT, of which standard cells 0.088 to 0.013 mW and the SRAMs 1.031 mW (estimate); standard cells at SS 424 to 139 uW (flow) | r24 |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r24 |
-| slew | 320 ps | 0 pins over, worst 296.5 ps at SS | r24 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS in both modes; 28 checks passed, 6 not applicable; with `--release`, 29 passed (record compared) | r24 (also r11, r13, r21, r23) |
+| setup, both modes, SS and FF | >= 0 at 941 ps | +22.2 ps worst (func, SS) | r30 |
+| hold, both modes, SS and FF | >= 0 | +5.1 ps worst (FF) | r30 |
+| clocks and port skew | ASAP7: 5% or 30 ps | pass; port skew 15.0 ps of 47.05 | r30 |
+| gate-level simulation | every run, synthesized and final netlist | 24 of 24 | r30 |
+| equivalence, RTL match | proved | pass | r30 |
+| coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | r30 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 12 and 105 under Status | r30 |
+| outline | 2:1 at 54% starting utilization; die at most 32,207.3 um2 | 253.8 x 126.9 um (32,207.22 um2), 53.82% | r02, r30 |
+| keep-out | NE, W/5 x H/3, empty | 50.76 x 42.39 um, empty | r30, `make check_floorplan_final` |
+| SRAM channels | >= 13 um (DR1) | 16.78 um, 14.58 um of rows | r02, r30 |
+| SRAM clock lead at FF (DR3) | >= 45 ps | 50.7 ps least, extracted | r30, `make check-skew` |
+| cells | estimate 50,000 | 26,390 synthesized, 26,273 placed, 28,574 final | r30 |
+| Vt mix | SLVT <= 32%, RVT >= 30% | SLVT 0.1%, LVT 6.3%, RVT 93.5% | r30 |
+| scan | full scan, 9 chains | 6,480 flops, chains of 759 to 760 and 402, shift simulated | r30 |
+| IR drop | 3% per rail with 3 mW per SRAM | 0.76% (5.35 mV), an estimate | r30 |
+| power, workload | recorded | 54.8 mW at TT (estimate) | r30 |
+| leakage | before and after recovery | standard cells at SS 426 to 142 uW (flow); the SRAMs 1,031 uW (estimate) | r30 |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | r30 |
+| slew | 320 ps | 0 pins over, worst 296.5 ps at SS | r30 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in both modes; 28 checks passed, 6 not applicable | r30 |
 
 ## Release 1.0
 
@@ -75,8 +72,16 @@ FF, clocks, electrical limits, routing, DRC, LVS, IR drop, the outline and
 keep-out, scan through all nine chains, the Vt mix after leakage recovery,
 and the views and notes that a top needs (*Integration of dm_top*).
 
-Open in release 1.0, and listed below under Status: mutant survivors 12 and
-106, whose proofs are bounded and split into module tasks; every SRAM figure
+Release 1.0 has two RTL faults that commit 19aaab7 mends (r32, and RTL
+freeze below): a commit at the first ring edge after a one-cycle ring reset
+that met a pending commit can lose its word without WRITE_ERROR when a core
+reset starts in the next ring cycle, and IDLE can read 1 for one clk cycle
+with a block in flight when its index was accepted at the edge at which the
+core sees RUN fall. Its database and figures are r24's; those above are
+r30's.
+
+Open in release 1.0: mutant survivors 12 and 106 (105 in the draw after the
+mend), whose proofs are bounded and split into module tasks; every SRAM figure
 (timing, power, leakage, IR drop), which rests on the typical-only model;
 the single late clock-to-output arc per output of the Liberty views, so that
 hold on the ring links between instances must be checked flat; and the M4
@@ -151,20 +156,16 @@ notes, which now carry a column for each grade.
 ## Status
 
 Closed: the specification, the reference model and its vectors, the RTL at
-full size (frozen), the self-checking bench, the constraints of both modes,
-and the flow to a routed GDS with scan, clock tree, power grid, hold ECO,
-leakage recovery and hand-off views. The run of record, r24, is one
-`make signoff SIGNOFF_ARGS=--record` at the Makefile's 8 threads in a fresh
-clone of commit 6cf8c6f with an empty build folder. It took 134 minutes and
-gave SIGNOFF PASS in both modes at SS, TT and FF, with the outline goal in
-the locked limits, and every own check passed on the same build. It
-rewrote `runs/signoff.csv` exactly as r23 had left it. Sign-off's timing
-checks on the hold ECO database of the same build also pass, so the leakage
-before recovery comes from a database that meets setup and hold (r23, r24).
-After the speed-grade change the base grade's files changed, so it was
-built again from scratch: r27 (commit 5d940e7) reproduced r24 figure for
-figure and view for view (the GDS and SPEF by their date-free digests), and
-`--release` passed on it. `signoff/pending` holds no row of the base grade.
+full size (frozen, with the change of commit 19aaab7), the self-checking
+bench, the constraints of both modes, and the flow to a routed GDS with
+scan, clock tree, power grid, hold ECO, leakage recovery, a slew stage and
+hand-off views. The base grade's run of record is r30 (commit 2805c92 for
+sign-off, its stages built at 808c5e7, which differs only in the bench,
+vectors and documents): SIGNOFF PASS in both modes at SS, TT and FF, with
+the outline goal in the locked limits, and every own check passed on the
+same build. `signoff/pending` holds no row of the base grade. Release 1.0's
+run of record was r24 (commit 6cf8c6f), reproduced figure for figure by
+r27 (commit 5d940e7); both are of the RTL before the mend.
 
 Open misses, listed in `signoff/pending`:
 
@@ -264,6 +265,16 @@ a die of 253.800 x 126.900 um, 32,207 um2, with a core of 249.48 x 122.58 um.
 From here on an RTL change needs a reason from a report, a review or a failing
 test.
 
+Commit 19aaab7 changed the RTL for two failing tests (r32). The ring slave
+now keeps its table request through a ring reset until the core's
+acknowledge is seen, so that a commit right after the reset cannot take the
+acknowledge of the one before and lose its word; and the core's idle flag
+counts a block in the cycle after its acceptance, so that IDLE no longer
+pulses for one clk cycle when an index is accepted at the edge at which the
+core sees RUN fall. Release 1.0 (commit b2b26d4) has both faults. The
+change adds three flops and a few gates, so every layout figure comes from
+the runs built after it (r30 and r31).
+
 One change came after the freeze, at commit f2a4125. The `slot_free`
 assertion in `dm_lane` could fire from a random start before the lane's first
 reset, because its state means nothing until `core_reset` has acted. It now
@@ -301,7 +312,10 @@ builds the 888 ps grade in `build/g1125` with its own checks' folder
 
 Other targets: `make flow` (synthesis to placement, timing reports and the
 picture); the stages `synth`, `scan`, `floorplan`, `pdn`, `global_place`,
-`place`, `cts`, `global_route`, `detail_route`, `eco`, `leakage` and `final`;
+`place`, `cts`, `global_route`, `detail_route`, `eco`, `leakage`, `slew`
+(which splits a net that the hold ECO's route brought over 300 ps of slew and
+routes the block again, and otherwise copies the leakage database) and
+`final`;
 `routed_timing`; `handoff`, which writes the GDS, LEF abstract, netlist,
 SPEF, the Liberty views per corner (each in a session with one corner, from
 the functional SDC without `set_driving_cell`), the SDC of each mode with its
