@@ -9,10 +9,9 @@ below are in the specification.
 
 The block comes in two speed grades of one design (specification, section
 Speed grades): ``base``, the 941 ps grade of release 1.0, and ``g1125``,
-888 ps. The figures of ``g1125`` below come from its run of record r28,
-which met setup and hold but is not signed off: 24 pins of one framer net
-exceed the slew limit at FF (README, Status). Where a grade is not named, a
-figure is the base grade's.
+888 ps. The figures of the base grade below come from its run of record
+r30 and those of ``g1125`` from r31. Where a grade is not named, a figure is
+the base grade's.
 
 Ports
 -----
@@ -179,23 +178,23 @@ balances its own tree against the views and not against these figures.
    * - clock
      - corner
      - base, mean / latest (r30)
-     - g1125, mean / latest (r28)
+     - g1125, mean / latest (r31)
    * - ``clk``
      - SS
      - 435 / 459
-     - 376 / 410
+     - 412 / 430
    * - ``clk``
      - FF
      - 256 / 272
-     - 220 / 236
+     - 241 / 254
    * - ``ring_clk``
      - SS
      - 186 / 200
-     - 171 / 180
+     - 185 / 197
    * - ``ring_clk``
      - FF
      - 106 / 113
-     - 97 / 104
+     - 105 / 112
 
 Port timing
 -----------
@@ -207,7 +206,7 @@ against a named register clock pin, the one whose arrival lies nearest that
 mean at SS and FF on the final database, so the top can read them without
 the sign-off installation. The table gives the functional budgets, the arcs
 of the Liberty views (worst port of each group) and the worst sign-off slack
-of run r24 (r27 gave the same), and the same for grade ``g1125`` from r28. Scan ports are timed in ``shift`` against 40% of its 10 ns period.
+of run r30, and the same for grade ``g1125`` from r31. Scan ports are timed in ``shift`` against 40% of its 10 ns period.
 
 .. list-table::
    :header-rows: 1
@@ -217,81 +216,81 @@ of run r24 (r27 gave the same), and the same for grade ``g1125`` from r28. Scan 
      - clock
      - outside, max (ps)
      - base: Liberty arc, SS / FF (ps)
-     - base: sign-off slack, SS / FF (ps), r24
+     - base: sign-off slack, SS / FF (ps), r30
      - g1125: Liberty arc, SS / FF (ps)
-     - g1125: sign-off slack, SS / FF (ps), r28
+     - g1125: sign-off slack, SS / FF (ps), r31
      - check
    * - ``idx_valid``, ``idx_data``
      - ``clk``
      - 376
-     - 83.3 / 12.2 setup, 213.2 / 147.7 hold
-     - 58.7 / 288.1 setup, 69.8 / 21.9 hold
-     - 38.5 / 2.1 setup, 226.7 / 153.5 hold
-     - 38.9 / 241.0 setup, 62.9 / 20.7 hold
+     - 64.7 / 0.0 setup, 268.5 / 179.9 hold
+     - 29.6 / 271.1 setup, 52.7 / 12.8 hold
+     - 34.8 / -5.7 setup, 241.5 / 166.3 hold
+     - 30.1 / 239.2 setup, 59.4 / 13.6 hold
      - input
    * - ``idx_ready``
      - ``clk``
      - 376
-     - 750.1 / 412.1
-     - 106.5 / 320.5
-     - 769.4 / 430.8
-     - 45.6 / 252.4
+     - 859.3 / 475.4
+     - 36.7 / 281.6
+     - 784.1 / 448.8
+     - 41.1 / 241.9
      - clock to output
    * - ``amp_valid``, ``amp_start``, ``amp_data``
      - ``clk``
      - 423
-     - 582.6 / 317.8
-     - 235.5 / 372.5
-     - 602.0 / 332.1
-     - 174.5 / 309.0
+     - 670.0 / 364.0
+     - 188.4 / 351.6
+     - 674.9 / 362.8
+     - 108.8 / 285.2
      - clock to output
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``
      - ``ring_clk``
      - 2,500
-     - 91.0 / 34.8 setup, 87.6 / 58.0 hold
-     - 2,200.6 / 2,333.4 setup, 33.4 / 10.8 hold
-     - 91.6 / 35.0 setup, 88.6 / 59.1 hold
-     - 2,200.6 / 2,333.6 setup, 31.8 / 9.6 hold
+     - 116.5 / 46.6 setup, 83.1 / 57.5 hold
+     - 2,175.1 / 2,322.2 setup, 37.1 / 13.1 hold
+     - 143.5 / 59.7 setup, 79.9 / 54.9 hold
+     - 2,145.8 / 2,309.0 setup, 39.8 / 13.9 hold
      - input
    * - ``ring_out_valid``, ``ring_out_data``
      - ``ring_clk``
      - 2,500
-     - 1,112.6 / 551.0
-     - 1,465.2 / 1,988.0
-     - 1,091.8 / 546.1
-     - 1,486.5 / 1,992.7
+     - 1,076.0 / 522.7
+     - 1,502.8 / 2,016.6
+     - 955.9 / 471.8
+     - 1,628.9 / 2,069.4
      - clock to output
    * - ``scan_in[7:0]`` (shift)
      - ``clk``
      - 4,000
-     - -114.9 / -101.5 setup, 258.7 / 160.7 hold
-     - 5,690.2 / 5,836.2 setup, 24.7 / 10.7 hold
-     - -159.0 / -120.3 setup, 259.6 / 160.0 hold
-     - 5,725.0 / 5,851.1 setup, 30.1 / 14.1 hold
+     - -177.5 / -118.9 setup, 306.3 / 188.1 hold
+     - 5,706.4 / 5,826.4 setup, 14.5 / 5.1 hold
+     - -145.3 / -108.7 setup, 285.0 / 166.2 hold
+     - 5,697.4 / 5,830.3 setup, 17.4 / 13.4 hold
      - input
    * - ``scan_in[8]`` (shift)
      - ``ring_clk``
      - 4,000
-     - -44.1 / -27.3 setup, 90.0 / 51.9 hold
-     - 5,834.0 / 5,894.0 setup, 30.6 / 16.5 hold
-     - -29.1 / -18.0 setup, 79.2 / 42.8 hold
-     - 5,818.7 / 5,884.4 setup, 40.5 / 25.1 hold
+     - 7.7 / -0.5 setup, 43.4 / 26.3 hold
+     - 5,780.5 / 5,866.7 setup, 74.7 / 42.8 hold
+     - -29.8 / -21.6 setup, 80.5 / 46.8 hold
+     - 5,819.9 / 5,889.4 setup, 38.8 / 22.6 hold
      - input
    * - ``scan_out[7:0]`` (shift)
      - ``clk``
      - 4,000
-     - 605.5 / 354.5
-     - 5,695.1 / 5,817.0
-     - 648.7 / 379.8
-     - 5,661.6 / 5,794.6
+     - 677.7 / 394.9
+     - 5,664.4 / 5,802.3
+     - 661.3 / 383.0
+     - 5,659.7 / 5,800.0
      - clock to output
    * - ``scan_out[8]`` (shift)
      - ``ring_clk``
      - 4,000
-     - 374.6 / 202.8
-     - 5,740.1 / 5,853.6
-     - 379.1 / 206.8
-     - 5,735.0 / 5,849.1
+     - 389.9 / 220.8
+     - 5,722.7 / 5,833.4
+     - 409.5 / 233.1
+     - 5,702.5 / 5,820.1
      - clock to output
 
 Every budget has a minimum of 0 ps outside. The worst output hold slack in
@@ -417,10 +416,10 @@ budget less that 3%.
 One instance draws 54.8 mW at TT in the workload run, so the 64 instances
 draw about 3.5 W. Its leakage is dominated by the SRAMs' 1.031 mW; the
 standard cells leak 142 uW at SS after recovery (flow figure). Its worst
-static drop is 0.76% with 3 mW counted for each SRAM (run r30). In grade ``g1125`` one
-instance draws 56.2 mW at TT in the workload run at 888 ps, 49.3 mW of it in
-the SRAMs, so the 64 instances draw about 3.6 W; its leakage at TT is
-1.047 mW after recovery (1.117 mW before), and its worst drop 0.82% (r28).
+static drop is 0.76% with 3 mW counted for each SRAM (run r30). In grade
+``g1125`` one instance draws 56.6 mW at TT in the workload run at 888 ps,
+so the 64 instances draw about 3.6 W; its standard cells leak 148 uW at SS
+after recovery, and its worst drop is 0.73% (r31).
 Every SRAM figure rests on the typical-only SRAM model and is an estimate.
 
 Keep-out
@@ -503,9 +502,8 @@ the link's wire adds to it.
 
 ``make GRADE=g1125 handoff`` writes the same views of grade ``g1125`` in
 ``build/g1125/handoff/``. Its abstract equals the base grade's byte for
-byte (same outline, pins and obstructions, r28), so one LEF serves both
-grades; its Liberty views, SDCs, netlist and SPEF are its own, and in r28
-they come from a database that is not signed off.
+byte (same outline, pins and obstructions, r31), so one LEF serves both
+grades; its Liberty views, SDCs, netlist and SPEF are its own.
 
 The paths of these views come from ``make`` targets, which the README names.
 Timing through the SRAMs rests on their typical-only model with a 10% derate,

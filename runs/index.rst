@@ -287,3 +287,37 @@ tree exists. Area is the standard-cell area without taps.
      -
      - electrical, slack, clocks, routing, DRC, LVS, power pass; worst slew
        299.5 ps; a trial, not yet in the flow
+   * - r30
+     - base grade after the RTL change: the flow at 8 threads from a fresh
+       clone of 808c5e7, make signoff --record at 2805c92, then signoff run
+       --release; its run of record
+     - +22.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 4,629
+     - SIGNOFF PASS, then SIGNOFF PASS with --release; slew stage a copy;
+       183 min of flow beside r31, 16 min of sign-off
+   * - r31
+     - grade g1125 after the RTL change: the flow at 8 threads from a fresh
+       clone of 808c5e7, make signoff --record at 5b2af2b, then signoff run
+       --release at 59ad467; its run of record, third closure attempt
+     - +15.0
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 4,639
+     - {G_OUT}
+   * - r32
+     - bench: the ring-reset commit race and the idle flag at the fall of RUN,
+       on the RTL before and after the mend, and two mutants of the mend
+     -
+     -
+     -
+     -
+     -
+     -
+     - ring_reset and drain fail before the mend and pass after; survivor 28
+       caught by two added checks

@@ -100,58 +100,58 @@ track offset that the top must keep when it places an instance.
 `make handoff` builds all of them, and `make signoff` builds them from a
 clean checkout before it signs off. The views are not committed.
 
-## Release 1.1 (not declared)
+## Release 1.1
 
 Release 1.1 adds the speed grade `g1125`: the same RTL, ports, cycle
 behaviour, outline and locked limits at a core clock of 888 ps (1.125 GHz,
-144 GBd at 128 symbols per clock). `make GRADE=g1125 ...` builds it in
-`build/g1125`, `signoff run signoff/dm_top.toml -D grade=g1125` signs it off
-as `dm_top-g1125`, and `make signoff` without the variable still builds and
+144 GBd at 128 symbols per clock), and carries the RTL change of commit
+19aaab7 in both grades. `make GRADE=g1125 ...` builds it in `build/g1125`,
+`signoff run signoff/dm_top.toml -D grade=g1125` signs it off as
+`dm_top-g1125`, and `make signoff` without the variable still builds and
 signs off the base grade. The specification's section Speed grades says
 what follows the period.
 
-The release is not declared. The grade's clean run of record, r28 (`make
-GRADE=g1125 signoff SIGNOFF_ARGS=--record`, 8 threads, fresh clone of commit
-5d940e7), met setup and hold in both modes at SS and FF and passed every
-check but one: `electrical` failed on 24 pins of one framer net whose slew
-reaches 330.8 ps at FF against 320 ps. The two items stand in
-`signoff/pending` with the figure and the reason, so a sign-off of the grade
-now ends SIGNOFF OPEN. r28 is the first of the closure attempts; the second
-(r29, below under Status) split that net after the hold ECO's route on r28's
-database, and sign-off's electrical, timing, routing, DRC and LVS checks
-then passed; it is a trial, not yet a stage of the flow or a clean run. The
-base grade's run of record after the grade change, r27 (same commit), gave
-SIGNOFF PASS with r24's figures exactly, and `--release` on its database
-SIGNOFF PASS.
+Release 1.1 builds from commit 59ad467; the commits after it change
+documents and run records only. Its databases are those of r30 (base) and
+r31 (`g1125`), each built by the flow at the Makefile's pinned 8 threads in a
+fresh clone of commit 808c5e7 with an empty build folder and signed off at a
+later commit that changes no input of a stage. For the base grade, `make
+signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS and `--release` on the
+same build SIGNOFF PASS. For `g1125`, `make GRADE=g1125 signoff
+SIGNOFF_ARGS=--record` passed every check and every own check, but ended
+SIGNOFF FAIL on `electrical` because the clone's pending list still held
+the two rows of r28's slew miss, under which nothing failed any more; with
+the rows removed (commit 59ad467), {G_REL}
 
-| target | specification | base (r27, commit 5d940e7) | g1125 (r28, commit 5d940e7) |
+| target | specification | base (r30) | g1125 (r31) |
 | --- | --- | --- | --- |
 | period | 941 ps and 888 ps, at SS | 941 ps | 888 ps |
-| setup, both modes, SS and FF | >= 0 | +27.7 ps (func, SS) | +22.1 ps (func, SS) |
-| hold, both modes, SS and FF | >= 0 | +10.0 ps (FF) | +9.6 ps (FF) |
-| slew | 320 ps | worst 296.5 ps (SS) | **24 pins over at FF, worst 330.8 ps**; 317.1 ps at SS |
-| clocks and port skew | ASAP7: 5% or 30 ps | port skew 31.7 of 47.05 ps, clock skew 69.0 ps | port skew 18.1 of 44.4 ps, clock skew 89.8 ps |
-| SRAM clock lead at FF (DR3) | >= 45 ps | 58.2 ps | 51.6 ps |
+| setup, both modes, SS and FF | >= 0 | +22.2 ps (func, SS) | +15.0 ps (func, SS) |
+| hold, both modes, SS and FF | >= 0 | +5.1 ps (FF) | +9.1 ps (FF) |
+| slew | 320 ps | worst 296.5 ps (SS) | worst 285.0 ps (SS), 262.1 ps (FF) |
+| clocks and port skew | ASAP7: 5% or 30 ps | port skew 15.0 of 47.05 ps | port skew 25.5 of 44.4 ps |
+| SRAM clock lead at FF (DR3) | >= 45 ps | 50.7 ps | 52.1 ps |
 | gate-level simulation | every run, both netlists | 24 of 24 | 24 of 24, at 888 ps |
-| equivalence, coverage, mutants | proved; 90%; 26 of 30 and 14 of 20 | pass; 100% / 99.1%; 29 of 30, 19 of 20 | the same |
+| equivalence, coverage, mutants | proved; 90%; 26 of 30 and 14 of 20 | pass; 100% / 99.2%; 29 of 30, 19 of 20 | the same |
 | throughput, latency | 8 per clock; at most 262 | 8.000; 257 | 8.000; 257 |
 | outline, keep-out, pins | 32,207.3 um2 at most; empty; sides | 32,207.22 um2; empty; pass | the same; abstract identical |
-| cells | estimate 50,000 | 26,300 synthesized, 28,397 final | 26,300 synthesized (same netlist), 28,467 final |
-| Vt mix | SLVT <= 32%, RVT >= 30% | 0.1 / 5.7 / 94.2% | 0.7 / 6.8 / 92.6% |
-| leakage at TT, before and after recovery | recorded | 1.119 to 1.044 mW (estimate) | 1.117 to 1.047 mW (estimate) |
-| power, workload at TT | recorded | 54.4 mW (estimate) | 56.2 mW (estimate) |
-| IR drop | 3% per rail | 0.73% (estimate) | 0.82% (estimate) |
+| cells | estimate 50,000 | 26,390 synthesized, 28,574 final | 26,390 synthesized (same netlist), 28,649 final |
+| Vt mix | SLVT <= 32%, RVT >= 30% | 0.1 / 6.3 / 93.5% | 0.4 / 7.2 / 92.4% |
+| leakage of the standard cells at SS, before and after recovery | recorded | 426 to 142 uW (flow) | 432 to 148 uW (flow) |
+| power, workload at TT | recorded | 54.8 mW (estimate) | 56.6 mW (estimate) |
+| IR drop | 3% per rail | 0.76% (estimate) | 0.73% (estimate) |
 | routing, DRC, LVS | clean | 0 markers, pass | 0 markers, pass |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF FAIL on `electrical` only (OPEN with the pending rows); `--release` not run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS | {G_SIGNOFF} |
 
-The commits after 5d940e7 change documents, run records, the pending list,
-scripts that the flow does not call, and comments in `flow/eco.tcl`; a clean
-build of them reruns the hold ECO stage for its new text, with the same
-result.
-
-Further figures of r28 (stage slack, leakage recovery, insertion delays,
-port timing, hand-off views) are in its run record and in the integration
-notes, which now carry a column for each grade.
+r31 is the third recorded closure attempt of the grade. The first, r28,
+failed on one framer net's slew at FF after the hold ECO's route; the
+second, r29, split that net after the route on r28's database and passed the
+electrical, timing, routing, DRC and LVS checks as a trial. The flow now has
+that split as its `slew` stage, which routes again only when a net of 17
+pins or more is over 300 ps at any corner after the hold ECO. In r30 it found no such net and copied the database; in r31 it split one (`net809`, 61 loads at up to 323.5 ps) and routed the block again in 71 minutes.
+`scripts/slew_eco_trial.tcl`, r29's trial on r28's database, stays in the
+tree outside the build and CI; it runs at commit 564ab0a, whose flow builds
+r28's database, and the flow's `slew` stage has replaced it.
 
 ## Status
 
@@ -163,23 +163,15 @@ hand-off views. The base grade's run of record is r30 (commit 2805c92 for
 sign-off, its stages built at 808c5e7, which differs only in the bench,
 vectors and documents): SIGNOFF PASS in both modes at SS, TT and FF, with
 the outline goal in the locked limits, and every own check passed on the
-same build. `signoff/pending` holds no row of the base grade. Release 1.0's
+same build. Grade `g1125`'s run of record is r31, signed off as the section
+Release 1.1 says. Release 1.0's
 run of record was r24 (commit 6cf8c6f), reproduced figure for figure by
 r27 (commit 5d940e7); both are of the RTL before the mend.
 
-Open misses, listed in `signoff/pending`:
-
-- Grade `g1125`, `electrical`, slew at FF in both modes (r28): 24 loads of
-  `u_framer/net2340`, a BUFx10 with 100 loads, see up to 330.8 ps against
-  the kit's 320 ps (317.1 ps at SS). The hold ECO stage splits nets over
-  300 ps before its route; on the detailed-route database this net read
-  270.9 ps, and the ECO's full route took it over the limit. The second
-  attempt, r29, splits the net after the route on r28's database
-  (`scripts/slew_eco_trial.tcl`): electrical, slack, clocks, routing, DRC,
-  LVS and power then pass (worst slew 299.5 ps at SS, setup +23.0 ps, hold
-  +9.5 ps). It is not a stage of the flow yet, and the grade's next clean
-  run of record with it, and the base grade's for the changed flow, are
-  still to be run (`runs/r29_g1125_slew_eco_trial.rst`).
+Open misses: none. `signoff/pending` holds no row. Grade `g1125`'s slew
+miss of r28 (a framer net at 330.8 ps at FF after the hold ECO's route) is
+closed by the flow's `slew` stage, which in r31 split the one net that the
+route had brought over 300 ps and routed the block again.
 
 Since r21 the stitch keeps the registers of each clock gate together in
 their chain. A shift link between two gates lost the clock reconvergence
@@ -196,6 +188,8 @@ instead of 1,268, and hold at FF is +10.0 ps instead of +8.4 ps (r22, r23).
 | r24 | 6cf8c6f | 8 | fresh clone, empty build folder, new machine | 134 | SIGNOFF PASS, then `--release` SIGNOFF PASS |
 | r27 (base) | 5d940e7 | 8 | fresh clone, empty build folder, beside r28 | 168 | SIGNOFF PASS, then `--release` SIGNOFF PASS |
 | r28 (g1125) | 5d940e7 | 8 | fresh clone, empty build folder, beside r27 | 173 | SIGNOFF FAIL on `electrical` (slew at FF, one net) |
+| r30 (base) | 808c5e7, sign-off at 2805c92 | 8 | fresh clone, empty build folder, beside r31 | 183 + 16 | SIGNOFF PASS, then `--release` SIGNOFF PASS |
+| r31 (g1125) | 808c5e7, sign-off at 5b2af2b | 8 | fresh clone, empty build folder, beside r30 | 252 + 15 | {G_ROR} |
 
 Open, and not misses of any bar:
 
@@ -212,7 +206,8 @@ Open, and not misses of any bar:
   loaded together; sign-off picks one per corner. Measured with
   `scripts/reference_pins.tcl`, the delivered pins lie within 0.9 ps of
   sign-off's in the base grade and 2.0 ps in `g1125`, so every delivered
-  budget is that close to the one that sign-off timed (r27, r28).
+  budget is that close to the one that sign-off timed (r27, r28; not
+  measured again on r30 and r31).
 
 - Two mutants survive the bench within the bar: a reorder-buffer byte-group
   write enable stuck at 1 (survivor 12) and the table-write capture
@@ -256,6 +251,11 @@ Open, and not misses of any bar:
   staging clock gate is always open passes it on our model too, because the
   core captures the staged word within one ring cycle of the commit, so no
   bad input specific to this run has been shown.
+
+The specification's measured tables (stage slack by path kind, Vt and
+leakage shares, clock tree, SRAM clock lead) still give the figures of runs
+r23 to r28, whose layout was built from the RTL before the change of commit
+19aaab7; r30's and r31's figures are in their run records and above.
 
 ## RTL freeze
 
@@ -327,7 +327,9 @@ on the final database (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`).
 From an empty build folder at 8 threads it took 150 minutes (r11), 297 on a
 slower machine (r13), 298 in r23, where the two detailed routes took 231, and
 134 on the machine of r24, and 168 (base) and 173 (`g1125`) in r27 and r28,
-which ran side by side at 8 threads each. A stage reruns when the content of
+which ran side by side at 8 threads each, and 183 (base, r30) and 252
+(`g1125`, r31, with a second full route in the slew stage) side by side on
+this machine, each followed by about 16 minutes of sign-off. A stage reruns when the content of
 one of its inputs changes.
 `scripts/stage_slack.tcl` gives the worst setup slack at SS and hold slack
 at FF of each kind of path (lane-loop stages A to D, framer, intake, table
