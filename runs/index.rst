@@ -309,7 +309,9 @@ tree exists. Area is the standard-cell area without taps.
      - 0
      - 0
      - 4,639
-     - {G_OUT}
+     - record run SIGNOFF FAIL only on the two stale pending rows of r28;
+       --release with them removed SIGNOFF PASS; 252 min of flow (71 of
+       them the slew stage's route) beside r30
    * - r32
      - bench: the ring-reset commit race and the idle flag at the fall of RUN,
        on the RTL before and after the mend, and two mutants of the mend

@@ -120,3 +120,17 @@ Clock insertion delay from sign-off's timing (``scripts/clock_arrivals.tcl``):
 ``ring_clk`` 184.5 and 196.9 ps at SS, 104.5 and 112.3 ps at FF. The port
 paths against the Liberty views are in *r31: Liberty views against the
 sign-off port paths*, and the routed picture is ``r31_g1125_routed.png``.
+
+Release bars
+------------
+
+With the clone at commit 59ad467 (pending rows removed; its
+``runs/signoff.csv`` holding the rows that the record run wrote),
+``signoff run signoff/dm_top.toml -D grade=g1125 --release -j 8`` on the
+same build::
+
+    PASS  electrical   13 of 13 items passed, 116 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dm_top-g1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The recorded figures are the rows ``dm_top-g1125`` of ``runs/signoff.csv``.

@@ -121,7 +121,9 @@ same build SIGNOFF PASS. For `g1125`, `make GRADE=g1125 signoff
 SIGNOFF_ARGS=--record` passed every check and every own check, but ended
 SIGNOFF FAIL on `electrical` because the clone's pending list still held
 the two rows of r28's slew miss, under which nothing failed any more; with
-the rows removed (commit 59ad467), {G_REL}
+the rows removed (commit 59ad467), `signoff run signoff/dm_top.toml -D grade=g1125 --release` on the same
+build gave SIGNOFF PASS (29 passed, `record` compared with the rows that
+the record run wrote).
 
 | target | specification | base (r30) | g1125 (r31) |
 | --- | --- | --- | --- |
@@ -141,7 +143,7 @@ the rows removed (commit 59ad467), {G_REL}
 | power, workload at TT | recorded | 54.8 mW (estimate) | 56.6 mW (estimate) |
 | IR drop | 3% per rail | 0.76% (estimate) | 0.73% (estimate) |
 | routing, DRC, LVS | clean | 0 markers, pass | 0 markers, pass |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS | {G_SIGNOFF} |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF FAIL only on the two stale pending rows, then, with them removed, `--release` SIGNOFF PASS |
 
 r31 is the third recorded closure attempt of the grade. The first, r28,
 failed on one framer net's slew at FF after the hold ECO's route; the
@@ -189,7 +191,7 @@ instead of 1,268, and hold at FF is +10.0 ps instead of +8.4 ps (r22, r23).
 | r27 (base) | 5d940e7 | 8 | fresh clone, empty build folder, beside r28 | 168 | SIGNOFF PASS, then `--release` SIGNOFF PASS |
 | r28 (g1125) | 5d940e7 | 8 | fresh clone, empty build folder, beside r27 | 173 | SIGNOFF FAIL on `electrical` (slew at FF, one net) |
 | r30 (base) | 808c5e7, sign-off at 2805c92 | 8 | fresh clone, empty build folder, beside r31 | 183 + 16 | SIGNOFF PASS, then `--release` SIGNOFF PASS |
-| r31 (g1125) | 808c5e7, sign-off at 5b2af2b | 8 | fresh clone, empty build folder, beside r30 | 252 + 15 | {G_ROR} |
+| r31 (g1125) | 808c5e7, sign-off at 5b2af2b | 8 | fresh clone, empty build folder, beside r30 | 252 + 15 | record run SIGNOFF FAIL only on two stale pending rows; `--release` at 59ad467 SIGNOFF PASS |
 
 Open, and not misses of any bar:
 
